@@ -50,7 +50,9 @@ Reset of the core domain alone
 Reset of the ring domain alone
   The ring node drops any flit that it holds and outputs no flit while in reset. ``ring_out_valid`` is low. If the
   core side is running an access for the ring side when the ring reset arrives, the access is completed on the core
-  side (a write takes effect) and its response is discarded. The core domain and its traffic are not affected.
+  side (a write takes effect) and its response is discarded. A request that has not yet reached the core side when
+  the ring reset arrives is never performed. Software must therefore treat an access that was pending across a ring
+  reset as done or not done. The core domain and its traffic are not affected.
 
 No port accepts a transfer while the logic behind it is in reset or while the directory initializes.
 
@@ -329,7 +331,7 @@ Top registers (unit 0)
      - ``STATUS``
      - R
      - 0
-     - bit 0: initialization done in every slice; bit 1: mask change in progress
+     - bit 0 is set when every slice has finished initialization, bit 1 while a mask change is in progress
    * - 0x08 to 0x0C
      - ``ACTIVE_MASK0`` to ``ACTIVE_MASK4``
      - R
@@ -340,7 +342,8 @@ Writing ``MASK0`` to ``MASK4`` does not change the hash. A mask change makes ``i
 waits until every accepted task has been looked up and every accepted update applied, copies the five staged masks to
 the active ones, clears every slice's directory by the initialization walk, and then raises the ready signals again.
 A directory entry therefore never outlives the mask under which it was installed. Tasks already looked up keep their
-engine.
+engine. A ``MASK_COMMIT`` write while a change is in progress is ignored. The staged masks must not be written while
+``STATUS`` bit 1 is set, because the change may take either the old or the new staged value.
 
 Slice registers (unit 1 + s)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -397,7 +400,7 @@ Slice registers (unit 1 + s)
      - ``STATUS``
      - R
      - 0
-     - bit 0: directory initialization in progress
+     - bit 0 is set while the directory initialization runs
    * - 0x0C to 0x0F
      - ``OCCUPANCY0`` to ``OCCUPANCY3``
      - R
@@ -435,7 +438,9 @@ A directory word counts each error once per read, so one damaged set can count o
 
 The next write to the chosen memory after ``INJECT`` is written with a nonzero count stores the flipped word, and the
 count then returns to 0. A stored word holds data bits 56:0 and check bits 63:57. ``bit_a`` equal to ``bit_b`` with a
-count of 2 flips nothing.
+count of 2 flips nothing. A count of 3 acts as 2. A memory value of 10 to 15 names no memory, so the injection stays
+pending until ``INJECT`` is written again. The writes of the initialization walk neither carry nor use up a pending
+injection.
 
 Error correction
 ----------------

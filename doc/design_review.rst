@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements
+and the plan. Findings R1 to R9 come from that review. The changes made to the architecture since then went through
+the same kind of review, and each of its cases 1 to 6 held. Each finding below was fixed in the specification as its
+row says.
+
+A finding is rated high when the design as planned would miss a target or lose or misroute work, and medium when a
+target is at risk or a fault could pass verification unseen. A covering run that does not exist yet is marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With one head per ingress port and randomly hashed regions, two heads often want the same slice, and the loser
+       blocks the tasks behind it although their slices are idle. An 8x8 switch with FIFO inputs saturates near 0.62
+       per port, about 4.9 tasks per cycle against 8.
+     - high
+     - Each port buffers its tasks with order kept per slice, and a one-pass allocator matches ports to slices in one
+       cycle. The match is registered and the data moves a cycle later, so the idle latency is 10 cycles. The buffer
+       depth and accept rule were changed again by case 1.
+     - workload run against the rate goal, random run (rate reported only), allocator cycle model
+   * - R2
+     - A task at the lookup result waits for a queue at its threshold. The next task's set is on the macro output for
+       one cycle only and has no free register, so it is lost (the macro model drives it unknown with the enable low,
+       and a granted migration read replaces it). That task then goes to a wrong owner or counts a false ECC error.
+     - high
+     - The stages after a directory read never stall. The directory port grants a slot only when the skid at the end
+       of the lookup pipeline can hold all tasks in flight, so the wait moves to the FIFO head.
+     - stall run (thresholds at 1, credits withheld, updates mixed in), directory pipeline model (planned)
+   * - R3
+     - The planned 5-cycle credit loop gives a FIFO of depth 4 only 4 grants per 5 cycles per slice, 6.4 tasks per
+       cycle in all, although depths of 4 to 12 are accepted.
+     - high
+     - The slice's credit register feeds the allocator's counter directly. This fix claimed a 4-cycle loop, which
+       case 4 showed wrong, and case 4 replaces it.
+     - workload run at depths 4 and 12 (planned)
+   * - R4
+     - With toggle signalling across the clock domains, a core reset alone clears the core's toggles while the ring
+       side's stay set. The next ring access hangs, or completes at once with a write that never ran. A ring reset
+       alone makes the core run a phantom access.
+     - high
+     - A four-phase handshake of level signals, idle in reset on both sides. The ring side raises a request only
+       while it sees the acknowledge low. Each side sees the other's reset through a synchronizer. The ring node
+       answers retry while the core is in reset and ends a pending access with an error.
+     - reset_core, reset_ring and reset_both runs (each reset in each phase of an access, then an access in the
+       first cycle after it), four-state reset simulation (planned)
+   * - R5
+     - ``mig_ready`` is registered, so it cannot fall in the cycle in which a held update finds its slice's queue
+       full. The next update is accepted into a register that still holds the first, and one update is lost without
+       a count.
+     - high
+     - A 2-entry skid at the migration port, with ready registered from the skid's free entries.
+     - migration run (back-to-back updates to one slice while its read-modify-writes are busy)
+   * - R6
+     - A hot engine takes one task per cycle and pauses its credits for two cycles, so the stream falls into the
+       macro. With writes first, no read finds a free cycle for about 250 cycles, and then the whole slice runs at
+       half rate.
+     - medium
+     - A one-entry write buffer in front of the macro pair, and alternation between a due read and a due write. The
+       slice stalls only when the write buffer is full.
+     - stall run (hot engine with a credit pause, dispatch resumes within two cycles of its credits)
+   * - R7
+     - Slice masks on region bits 0 to 2 leave all regions of a slice with the same low index bits, so each slice
+       uses 32 of its 256 sets and thrashes at a few hundred regions.
+     - medium
+     - The set index is region bits 7 to 0 XOR bits 15 to 8. The tag stays region bits 27 to 8, so the region is
+       still recovered whole.
+     - capacity run (1,024 regions installed in one slice under low-bit masks, then a hit on each)
+   * - R8
+     - With the ingress and migration pins in the middle of the edge and the slices in an even row, slices 3 and 4
+       sit over part of that pin group and their 456 dispatch wires each jog about 40 um inside the south strip.
+       With the crossbar wires at that cut the strip needs about 875 tracks and 60 um of height, and the die falls
+       to about 2.1:1.
+     - high
+     - A central logic region about 95 um wide between slices 3 and 4, above the ingress and migration pins,
+       contains the top's logic, and each slice sits straight above its dispatch pins. The die is then about
+       673 x 264 um. Utilization is defined over the core area outside the macros, and the sign-off figure is
+       reported beside it.
+     - first top floorplan with its global-route congestion map, outline and utilization script (planned)
+   * - R9
+     - The macros alone give about 2.3 W/mm2 over a slice. Scaling a recorded ASAP7 case (1.3% at 1.6 W/mm2 with
+       feed points spread across each pad) gives about 2.1% in the top with logic added, which did not fit the 2.2%
+       left to the top by the first split.
+     - medium
+     - 0.5% for the slice and 2.5% for the top, with several feed points on M9 across each bump, at most 50 um apart
+       on each rail.
+     - power and IR checks at both levels, IR-sum script (planned)
+   * - Case 1
+     - In the allocator's cycle model, 8-entry buffers with a one-pass round-robin match reach 7,784 to 7,798 tasks
+       per 1,000 cycles on the sustained workload with 64 updates per 1,000 cycles, against 7,822 needed. A maximum
+       matching would recover the loss, but no one-cycle circuit finds one.
+     - high
+     - ``INGRESS_BUFFER_DEPTH`` = 12, and a port accepts a grant from an urgent slice (credit counter at most 3 below
+       its initial value) first, then by round robin. Pointers advance only on accepted grants. The model gives
+       7,831 to 7,840 over three seeds. The top grows by about 3,744 flip-flops.
+     - allocator cycle model, workload run, random run (rate reported only)
+   * - Case 2
+     - A core reset alone reloads the dispatch credit counters to 4 while an engine may still hold tasks in its
+       receive buffer. The engine's later credits then count as overflows, or the router sends four more tasks into a
+       buffer that is not empty.
+     - high
+     - ``core_rst_n`` also resets the engines' receive buffers and credit logic, and both ends restart empty. The
+       interface specification states this.
+     - reset_core run (engines full when the reset arrives)
+   * - Case 3
+     - An update to a set with an uncorrectable word decodes a damaged tag, modifies the set and writes it back with
+       fresh check bits, which turns a detected error into a valid entry with a wrong tag or owner.
+     - medium
+     - Both ways of the damaged word are cleared (and the victim pointer when it is word 0) before the operation, and
+       the error is counted.
+     - ecc run (update to a damaged set), directory update model
+   * - Case 4
+     - The plan's edges give a 5-cycle credit loop (match at edge 3, slice input at 5, pop in the next cycle, credit
+       register at 6, counter at 7, next match at 8), not the 4 cycles that R3 claimed. A FIFO of depth 4 still
+       sustains only 4 tasks in 5 cycles.
+     - high
+     - The slice input register holds its task while the FIFO is full and counts as one more entry, and the
+       allocator's counter starts at ``INGRESS_FIFO_DEPTH`` + 1. All accepted depths d from 4 to 12 then meet
+       d + 1 >= 5.
+     - allocator cycle model, workload run at depths 4 and 12 (planned)
+   * - Case 5
+     - A hash mask written during traffic moves a region to another slice while its tasks and updates are in flight.
+       A task can then be looked up in a slice that has not seen the region's updates, and entries installed under the
+       old mask stay behind. Masks without a reset value hash the traffic that arrives before software writes them
+       in an undefined way.
+     - high
+     - Masks change only through ``MASK_COMMIT``: the ports close, accepted tasks and updates drain, all masks switch
+       together, the directory is initialized again and the ports reopen. Mask k resets to 1 << k.
+     - registers run (reset values, mask change during traffic)
+   * - Case 6
+     - Error injection that flips only check bits never exercises the correction of data bits, so a decoder that
+       corrects a data bit wrongly passes the ECC run.
+     - medium
+     - ``INJECT`` flips any one or two of the 64 stored bits of the chosen memory.
+     - ecc run (one flipped bit in each position of a directory word and a queue word, pairs of bits)

@@ -1,0 +1,593 @@
+Zilina-LTR specification
+========================
+
+The Zilina-LTR router takes 112-bit task records from the eight ingress ports of one quadrant's network-on-chip
+and delivers each record to the engine whose cache holds the memory region that the record addresses. A region hash
+picks one of eight slices, an 8x8 crossbar carries the task to that slice, and the slice looks the region up in its
+eighth of the region directory. A hit sends the task to the owning engine's queue and a miss to the region's
+hash-home engine. Slice s serves engines 4s to 4s + 3 of the quadrant's 32. The coherence agent keeps the directory
+current over the migration-update channel, and software reaches the hash masks, queue thresholds and error counters
+over the register ring.
+
+The router is built on ASAP7 at 900 MHz in two levels. The slice ``ltr_slice`` is hardened once and placed eight
+times. The top ``ltr_top`` holds the ingress pipelines, the allocator and crossbar, the migration router, the ring
+node and the top registers. What is seen at the ports and registers is defined in the interface specification, and
+this document does not repeat it.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Sign-off configuration
+     - Limits
+   * - top
+     - ``ltr_top``
+     - 1
+     - ``signoff/ltr_top.toml``
+     - ``signoff/ltr_top.limits.toml``
+   * - slice
+     - ``ltr_slice``
+     - 8, ``u_slice_0`` to ``u_slice_7``
+     - ``signoff/ltr_slice.toml``
+     - ``signoff/ltr_slice.limits.toml``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional period
+     - Shift period
+     - Domain
+   * - ``core_clk``
+     - ``core_clk``
+     - 1.111 ns
+     - 10 ns
+     - all logic but the ring side of the ring node
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - ring side of the ring node
+
+The two clocks are asynchronous, and SDC clock names equal the port names. The sign-off modes are ``func`` and
+``shift``. In ``shift`` both clock pins are driven at 10 ns and ``scan_en`` and ``test_mode`` are held at 1. Setup
+uncertainty is 33 ps and hold uncertainty 8 ps in both modes. Setup is checked at SS, 0.63 V, 100 C and hold at
+both SS and FF, with 5% OCV derates on cells and nets and 10% on the SRAMs, whose Liberty view is typical only.
+
+``core_rst_n`` and ``ring_rst_n`` are active low. Each is synchronized in the top by ``ltr_reset_sync``, which asserts
+at once and releases on its own clock. The top sends the core reset to each slice as ``rst_n`` from a register, and
+the slice registers it once more beside its pin before fanning it out. All other flip-flops use a synchronous reset
+because the ASAP7 scan flip-flops have no asynchronous reset. Reset lengths and the behaviour of one domain in reset
+while the other runs are given in the interface specification, section Clocks and resets. ``core_rst_n`` must also
+reset the engines' receive buffers and credit logic, because the dispatch credit counters reload to their initial
+count and both ends must restart empty.
+
+Task path and latency
+---------------------
+
+A task on an ingress pin in cycle 0 is planned on its dispatch pin at edge 10. This holds when its slice FIFO and
+engine queue are empty, a dispatch credit is available and no other task contends for the same resource.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Level
+     - Register
+     - Work in the cycle before the edge
+   * - 1
+     - top
+     - ingress input (2-entry skid, ready registered)
+     - pin to register
+   * - 2
+     - top
+     - ingress buffer entry
+     - region = address[39:12], five hash bits
+   * - 3
+     - top
+     - allocation match
+     - requests from the buffers, one-pass match
+   * - 4
+     - top
+     - crossbar output, one per slice
+     - buffer entry read and 8:1 select
+   * - 5
+     - slice
+     - slice input
+     - wire from the crossbar, up to about 300 um
+   * - 6
+     - slice
+     - directory SRAM pair (address sampled)
+     - FIFO bypass, set index to both macros
+   * - 7
+     - slice
+     - corrected set
+     - SRAM read, SEC-DED decode of both words
+   * - 8
+     - slice
+     - lookup result
+     - four tag compares, owner or hash-home engine
+   * - 9
+     - slice
+     - engine head buffer
+     - empty-queue bypass
+   * - 10
+     - slice
+     - dispatch output
+     - credit check, to the pin
+
+The bound is 13 cycles. The three spare cycles are held for timing repair, such as a wire stage after the crossbar
+or a split between decode and compare. Any added stage must be entered in this table.
+
+Top units
+---------
+
+``ltr_ingress`` (eight instances) registers the pins in a 2-entry skid whose ready output comes from a register.
+It extracts the region (task bits 39 to 12) and computes the five hash bits. Hash bit k is the parity of the region
+ANDed with active mask k. Bits 2 to 0 select the slice and bits 4 and 3 the hash-home engine, which travels with the
+task as ``in_home``. Each port then holds its tasks in a buffer of ``INGRESS_BUFFER_DEPTH`` = 12 entries of 117
+bits (the record and its five hash bits). The buffer keeps order per slice, so a task for a busy slice does not block
+the port's tasks for other slices.
+
+``ltr_alloc`` matches ports to slices in one pass in each cycle. Each slice with a credit grants one requesting port
+by round robin. Each port that receives grants accepts one of them. It accepts a grant from an urgent slice first and
+otherwise takes the next slice in round-robin order. A slice is urgent when its credit counter is at most 3 below its
+initial value, which means that its FIFO is nearly empty and will soon run dry. The grant and accept pointers advance
+only on accepted grants. The match is registered, and the crossbar moves the data in the following cycle. The
+allocator holds one credit counter per slice, which starts at ``INGRESS_FIFO_DEPTH`` + 1 and is decremented at the
+match. The slice's ``in_credit`` pulse goes straight into the counter.
+
+``ltr_xbar`` is eight 8:1 multiplexers with their output registers (valid, task and home engine, 115 bits each),
+placed in the central logic region above the ingress pins.
+
+``ltr_mig_route`` takes updates through a 2-entry skid, so that its registered ``mig_ready`` never accepts an
+update that it cannot hold. It hashes the region with the active masks and sends the update to that slice's 2-entry
+migration queue over credits, with a counter per slice that starts at 2. It marks an update as dropped
+(``mig_drop``) when the update's engine is not served by that slice.
+
+``ltr_ring_node`` is the only logic on ``ring_clk``. Flits are 64 bits wide (W = 64) and requests are addressed by
+hop count, so the same block serves all four quadrants without a strap. The node holds one access at a time and hands
+it to the core domain by a four-phase handshake of level signals whose reset state on both sides is idle. The ring
+side raises a request only while it sees the acknowledge low. Each side sees the other's reset through ``ltr_sync``.
+On the core side ``ltr_reg_bus`` runs the access, on a register bus to the top registers (``ltr_top_regs``) or to
+the addressed slice, and returns its status to the ring side.
+
+The top registers hold the staged and active hash masks. Software changes the masks only through ``MASK_COMMIT``,
+which runs these steps:
+
+1. ``ing<i>_ready`` and ``mig_ready`` are taken low.
+2. The top waits until its buffers, crossbar and migration router are empty and all slices assert ``dir_idle``.
+3. The five staged masks are copied to the active masks in one cycle.
+4. ``dir_init`` is pulsed to all slices, and the top waits until all ``init_busy`` outputs have fallen.
+5. The ready outputs are raised again.
+
+A directory entry is therefore not used under a mask other than the one that installed it. The masks reset to
+mask k = 1 << k, so traffic that arrives before software writes them is hashed on region bits 4 to 0.
+
+Slice units
+-----------
+
+The slice input register takes the crossbar's task at edge 5. While the FIFO is full it holds its task, so it counts
+as one more entry in the credit loop.
+
+``ltr_slice_fifo`` is the ingress FIFO of ``INGRESS_FIFO_DEPTH`` entries, in flip-flops with a clock gate per entry
+and a bypass when empty. The depth is the slice's main area lever (4 to 12 accepted). A task leaves the input register
+or FIFO in the cycle after it is granted a directory slot, and ``in_credit`` is pulsed from a register at the pin one
+cycle later.
+
+``ltr_dir_port`` owns the directory's single port. In each cycle it grants one slot to the initialization walk, a
+migration read or write, or the next lookup, in that order of priority. The macro holds its read data for one cycle
+only, so the stages after a directory read never stall. A slot is granted to a lookup only when the skid at the end of
+the lookup pipeline has room for all tasks already in flight. A task that waits for a full queue therefore holds back
+the FIFO and not a read.
+
+The initialization walk writes the all-zero code word to all 256 sets of both directory macros. It runs after reset
+and again on ``dir_init``, and ``init_busy`` is high during reset and the walk. The all-zero word decodes as clean data
+0, which is four invalid ways and a victim pointer of 0.
+
+``ltr_dir_lookup`` decodes both words of the set and selects the engine. The set index is region bits 7 to 0 XOR
+region bits 15 to 8, so that slice masks on low region bits still reach all sets. The tag is region bits 27 to 8,
+and the tag with the index gives back the whole region. A hit takes the owner of the valid way whose tag matches, and
+a miss takes the hash-home engine. The ways of a word with an uncorrectable error do not hit. The word layout is given
+in the interface specification, section Error correction.
+
+``ltr_dir_update`` applies a migration as a read-modify-write. The read takes one slot, decode, modify and encode take
+two cycles, and the write takes a second slot. A slice has one update in flight at a time, so two updates for one set
+are applied in order. Lookups that read the set between the update's read and its write see the old set and are
+ordered before the update. When one word of the set has an uncorrectable error, both ways of that word are cleared
+(and the victim pointer too when it is word 0) before the operation, and the error is counted. This keeps a damaged
+tag from being written back with fresh check bits. An update marked ``mig_drop`` has no effect and is counted.
+
+``ltr_queue`` (four instances) is one engine's 256-entry queue on a pair of 256x64 macros that share address and
+enable, so both halves of a record reach the decoder in the same cycle. Record bits 55 to 0 are held in the low macro
+and bits 111 to 56 in the high one. A 2-entry head buffer in flip-flops feeds dispatch, and a task for an empty queue
+goes straight into the head buffer. A one-entry write buffer sits in front of the macro pair. When a read and a write
+are both due, the port alternates between them, so a busy queue is still read at least every second cycle. The slice
+stalls only when the write buffer is full. A queue counts as full when its occupancy (macro and head buffer) reaches
+its threshold, and a task for a full queue waits at the end of the lookup pipeline.
+
+``ltr_dispatch`` (four instances) holds the engine's credit counter, which starts at ``DISPATCH_CREDITS`` = 4, and
+the dispatch output register. A credit returned beyond the initial count is discarded and counted.
+
+``ltr_slice_regs`` holds the thresholds, the 16-bit saturating error counters, the occupancy readout and the
+error-injection control. Injection flips any one or two of the 64 stored bits on the next write to the chosen memory,
+so that correction of data bits is tested as well as check bits. A corrected read is used and counted. An
+uncorrectable directory word is treated as a miss, and a queue record with an uncorrectable half is dropped and
+counted. A register access is answered 2 to 4 cycles after ``reg_valid``.
+
+``ltr_secded_enc`` and ``ltr_secded_dec`` are a (64,57) Hamming code with an overall parity bit, purely
+combinational. Code bits 56 to 0 are the data and bits 63 to 57 the check bits. The decoder outputs the corrected
+data and the flags ``corrected`` and ``uncorrectable``.
+
+Wrappers stand between the RTL and the cells: ``ltr_sram_256x64`` around ``fakeram_256x64``, ``ltr_clock_gate``
+around ``ICGx1_ASAP7_75t_L``, and ``ltr_sync`` and ``ltr_reset_sync`` for the synchronizers. No other RTL file names a
+macro or a cell.
+
+Sizes
+~~~~~
+
+The sizes are localparams in ``rtl/ltr_sizes.vh``, included in both ``ltr_top`` and ``ltr_slice``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Use
+   * - ``INGRESS_FIFO_DEPTH``
+     - 8
+     - slice FIFO entries (the define ``LTR_INGRESS_FIFO_DEPTH`` overrides it for the reruns at 4 and 12)
+   * - ``INGRESS_BUFFER_DEPTH``
+     - 12
+     - entries of each top ingress buffer
+   * - ``DISPATCH_CREDITS``
+     - 4
+     - initial dispatch credit count per engine
+
+The depth of 8 is the planned value. The depth chosen for sign-off is set after the first synthesis and is not fixed
+yet.
+
+Memories
+--------
+
+Each slice contains ten ``fakeram_256x64`` macros, 80 in all: the directory pair and one pair for each of the four
+engine queues. The architecture first assumed ``fakeram_256x128``, one for the directory and one per queue, so five
+per slice. The new memory release withdraws that shape, and each 128-bit word was rebanked onto a pair of 256x64
+macros that share address and enable. Each half is coded separately, with 57 data bits and 7 check bits. The pair is
+read in one cycle, so the latency is unchanged.
+
+The memory list is built by the flow's setup from the macros installed with the kit. The setup drops
+``fakeram_256x128`` from it, and the flow takes macros only from that list. A netlist check fails on any instance of
+the withdrawn shape.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size
+     - Per slice
+     - Total
+     - Use
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0 um
+     - 10
+     - 80
+     - directory words 0 and 1, queue low and high halves
+
+The macro blocks M1 to M4 and has its pins on M4 along one 42 um edge. Its Liberty view is typical only, so the
+timing and power figures that involve a macro are estimates.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice core is two columns of five macros, flush with its west and east edges so that no short rows are left
+beside them. The west column is mirrored so that the pins of all macros face the central logic channel. The
+directory pair is the south row, and the queue pairs of engines 0 to 3 follow northward, each pair in one row facing
+across the channel. The core is about 62 x 214 um (derived below), and its width is set at the first synthesis.
+
+All slice signal pins are on the south edge, on M3 and M5. From west to east they are the dispatch ports of engines 0
+and 1, then the crossbar, clock, reset, test, migration, register bus and directory control pins, then the dispatch
+ports of engines 2 and 3. The pin order is listed in the integration notes, section Slice pin order. The slice routes
+on M1 to M6 and brings its supply pins out on M6.
+
+Utilization in this project is the standard-cell area over the core area outside the macros, and the slice starts at
+54%. The sign-off figure ``utilisation_pct`` counts the macros and will read about 78%.
+
+Top
+~~~
+
+The top is one row of slices in index order, unmirrored. Slices 0 to 3 are placed west and 4 to 7 east of a central
+logic region about 95 um wide. The central region sits above the ingress and migration pins and below the ring pins.
+It contains the ingress pipelines and buffers, the allocator, the crossbar registers, the migration router, the ring
+node and the register bus. Each slice is placed directly above its dispatch pins, so its dispatch buses drop
+straight to the edge. Channels between neighbouring slices are at most 12 um wide and contain only wires, port
+buffers and repeaters.
+
+A south strip under the slices carries the crossbar outputs and the migration, credit and register buses out from the
+central region. It is about 40 um high.
+
+The ingress, dispatch and migration pins are on the south edge in the engine array's order. From west to east they
+are the dispatch ports of engines 0 to 15, the ingress ports 0 to 7, the migration port, and the dispatch ports of
+engines 16 to 31. The ring, clock, reset and test pins are on the north edge. The top's pin order is a project file
+that the floorplan script reads, and it is listed in the integration notes, section Top pin order.
+
+The top routes signals on M1 to M7. M8 and M9 carry only the power mesh. The mesh is fed at points on M9 that the
+sign-off configuration lists as power sources. Several points are spread across each bump, at most 50 um apart on
+each rail.
+
+Budgets
+-------
+
+Paths between the top and a slice are split at the slice pins, 70% of the period to the top and 30% to the slice.
+Each slice input and output is registered within a few micrometres of its pin. The top's port budgets are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Budget (func)
+   * - ingress ``ing<i>_*``
+     - south
+     - input and output 555 ps
+   * - dispatch ``disp<e>_*``
+     - south
+     - input and output 444 ps
+   * - migration ``mig_*``
+     - south
+     - input and output 500 ps
+   * - register ring ``ring_in_*``, ``ring_out_*``
+     - north
+     - input and output 4 ns of ``ring_clk``
+   * - resets
+     - north
+     - ``set_max_delay``
+   * - test, all ports in ``shift``
+     - north
+     - 4 ns of the 10 ns shift clock
+
+The dispatch credit input takes the dispatch budget because the engines abut the south edge. Inputs are driven by
+``BUFx2_ASAP7_75t_L`` and outputs are loaded with 10 fF. Ready outputs come straight from registers.
+
+The static IR-drop limit of 3% per rail is split into 0.5% inside the slice and 2.5% in the top, because the drops of
+the two levels add. Each macro is taken at 3 mW. SLVT is at most 32% of the cells at each level, and LVT is the base
+flavour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Planned
+     - Measured
+   * - slice cells
+     - 27,000
+     - not measured yet
+   * - top cells
+     - 16,000 plus the ingress buffers
+     - not measured yet
+   * - slice core
+     - 62 x 214 um
+     - not measured yet
+   * - top die
+     - 673 x 264 um
+     - not measured yet
+   * - ``INGRESS_FIFO_DEPTH`` for sign-off
+     - 8
+     - not chosen yet
+
+The project's scripts measure utilization, the outline ratio, the SLVT share, the summed IR drop of both levels,
+and skew and insertion delay across the levels.
+
+Test
+----
+
+The design is full scan. The flow swaps all flip-flops for scan flip-flops after the floorplan and stitches the
+chains by location after the first global placement. The slice has four chains (``scan_in[3:0]``,
+``scan_out[3:0]``). Top chain k runs through a share of the top's flip-flops and then through the four chains of
+slice k in series. The ring-domain flip-flops join one top chain through a lockup latch. Clock gates take ``scan_en``
+on their test enable, and ``test_mode`` bypasses the reset synchronizers. Shift runs at 100 MHz on both clocks.
+
+Verification
+------------
+
+The specification and a transaction-level reference model in SystemVerilog come before the RTL. The self-checking
+top-level testbench tests both levels, since each slice is tested where it stands, and all its runs together stay
+under 40 s in Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Purpose
+     - Figure
+   * - workload
+     - sustained rate and power activity
+     - ``FIGURE tasks_per_kcycle``, ``FIGURE updates_per_kcycle``
+   * - latency
+     - unloaded latency of single tasks
+     - ``FIGURE idle_latency_cycles``
+   * - random
+     - fully random slices and engines with credit backpressure, checked against the reference model
+     - ``FIGURE random_tasks_per_kcycle`` (reported only)
+   * - stall
+     - queue thresholds at 1 and credits withheld with updates mixed in, and a hot engine with a credit pause
+     - ``FIGURE hot_engine_resume_cycles``
+   * - migration
+     - back-to-back updates to one slice while its read-modify-writes are busy
+     - ``FIGURE migration_port_stall_cycles``
+   * - capacity
+     - 1,024 regions installed in one slice under the reset masks, then a hit on each
+     - ``FIGURE capacity_hits``
+   * - ecc
+     - single and double bit flips through ``INJECT`` in each memory, and an update to a damaged set
+     -
+   * - registers
+     - reset values, clamping, retry, ring pass-through, credit overflow, threshold changes and a mask change
+       during traffic
+     -
+   * - reset_core, reset_ring, reset_both
+     - each reset alone and both together, in traffic and in each phase of a register access
+     -
+
+In the sustained workload each port's tasks cover the eight slices once in every group of eight, in random order, and
+are spread evenly over the engines. Updates are spread over the slices, at least 64 per 1,000 cycles, and the engines
+return credits at once. The goals are at least 7,950 directory slots per 1,000 cycles (tasks plus two per update) and
+an idle latency of at most 13 cycles. The workload is rerun with ``INGRESS_FIFO_DEPTH`` at 4 and at 12.
+
+The reset runs assert each reset alone in mid-traffic and in each phase of a register access, then access each port in
+the first cycle after the reset ends. They also run both resets together at their minimum length from a random start
+state. A short four-state simulation checks that no control output is unknown after reset, and a scan shift
+simulation passes a pattern through each chain.
+
+The directory is shared state that migrations write while lookups read it, so two Murphi models precede the slice
+RTL. One models the update operations against each directory state, the other the slice's directory pipeline cycle by
+cycle with its stalls and bypasses. ``make model`` runs them outside CI. Their findings are not recorded yet.
+
+Derivations
+-----------
+
+Slice core
+~~~~~~~~~~
+
+The ten macros cover 10 x 16.72 x 42.0 = 7,022 um2. At 27,000 cells of about 0.12 um2, scan flip-flops included, the
+standard cells need 3,240 um2, which at 54% fills 6,000 um2 outside the macros. The core is then about 13,020 um2.
+Five macro rows are 210 um tall, and the row gaps and core margins bring the slice to about 214 um. The width is
+13,020 / 214 = 61 um, carried as 62 um, which leaves a logic channel of 62 - 2 x 16.72 = 28.6 um. Counting the macros,
+the sign-off utilization is (3,240 + 7,022) / (62 x 214) = 77%, or 79% at 61 um.
+
+The slice has 696 signal pins (456 dispatch, 116 crossbar, 34 migration, 75 register bus, 3 directory control and 12
+clock, reset and scan). Over the 62 um south edge on M3 and M5 that is one pin per 178 nm on each layer, about five M3
+tracks. The macros block only M1 to M4, so wires from pins below a macro column cross over it on M5 and M6 to the
+channel.
+
+Top outline
+~~~~~~~~~~~
+
+The width is eight slices, six channels between neighbouring slices, the central region and 10 um of core margin:
+8 x 62 + 6 x 12 + 95 + 10 = 673 um. The height is a slice, the south strip and the margin: 214 + 40 + 10 = 264 um.
+The ratio is 2.55:1 and the die area about 0.178 mm2. These figures stand before synthesis, and the outline is fixed
+once the slice is sized.
+
+South strip
+~~~~~~~~~~~
+
+At each edge of the central region the strip carries the lines of the four slices on that side. Each slice has 115
+crossbar wires and 41 separate lines (reset, credits, directory control, register select and done, and 32 bits of
+read data), and the migration and register buses add 73 shared wires. That is 4 x 115 + 4 x 41 + 73 = 697 tracks
+running east-west on M4 and M6. With pitches of 48 nm on M4 and 64 nm on M6, one micrometre of strip holds 36.5
+tracks, so 697 tracks need 19.1 um at full use. The planned 40 um keeps use below 50%, which leaves room for the
+repeaters of runs up to about 300 um and for the dispatch wires that cross the strip north-south on M5 and M7. The
+plan first counted about 110 bus wires with one shared read-data bus, which gave about 570 tracks.
+
+South-edge pins
+~~~~~~~~~~~~~~~
+
+The south edge carries 8 x 114 + 32 x 114 + 66 = 4,626 signal pins. Over 673 um that is 6.9 pins per micrometre, or
+one pin per 146 nm. With pins on M5 (48 nm pitch) and M7 (64 nm pitch), each layer holds a pin every 291 nm, which is
+six M5 or 4.5 M7 tracks. The densest segment is under the central region, with 8 x 114 + 66 = 978 pins over 95 um,
+one pin per 194 nm on each layer (four M5 or three M7 tracks). Under each slice the 456 dispatch pins take 62 um, one
+per 272 nm on each layer.
+
+Latency
+~~~~~~~
+
+The task path takes ten edges from the ingress pin to the dispatch pin: three in the top's ingress and allocation, one
+for the crossbar, and six in the slice, of which one is the wire stage into the slice. The bound of 13 leaves three
+cycles.
+
+Credit loop and FIFO depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A credit is taken at the match (edge 3). The task reaches the slice input at edge 5, leaves it in the next cycle, and
+the slice's credit register pulses at edge 6. The allocator counter holds the credit at edge 7, and the next match to
+use it is at edge 8. The loop is therefore 5 cycles, and a slice sustains one task per cycle only with at least 5
+credits in the loop. The slice can hold ``INGRESS_FIFO_DEPTH`` + 1 tasks, because its input register holds a task
+while the FIFO is full, and the counter starts at that value. All accepted depths d from 4 to 12 meet d + 1 >= 5.
+
+Ingress buffers and allocation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Eight slots per cycle give 8,000 per 1,000 cycles, and the goal is 7,950. With 64 updates per 1,000 cycles, each
+taking two slots, the router must accept 7,950 - 2 x 64 = 7,822 tasks per 1,000 cycles. A one-pass match leaves slices
+idle when several grant the same port. A maximum matching avoids that, but no circuit finds one in a cycle. Deeper
+buffers give each port more slices to request, and the urgent-first accept steers the lost slots away from slices that
+are about to run dry.
+
+The allocator's cycle model (``model/alloc_rate.py``) covers the buffers, the match and the credit loop, with queues
+and engines never holding a task back. Each point below is 15,000 cycles with 64 updates per 1,000 cycles, over seeds
+1 to 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer entries
+     - Accept
+     - FIFO depth
+     - Traffic
+     - Tasks per 1,000 cycles
+   * - 8
+     - round robin
+     - 8
+     - even
+     - 7,784 to 7,798
+   * - 8
+     - urgent first
+     - 8
+     - even
+     - 7,801 to 7,816
+   * - 12
+     - round robin
+     - 8
+     - even
+     - 7,824 to 7,826
+   * - 12
+     - urgent first
+     - 8
+     - even
+     - 7,831 to 7,840
+   * - 12
+     - urgent first
+     - 4
+     - even
+     - 7,514 to 7,551
+   * - 12
+     - urgent first
+     - 12
+     - even
+     - 7,852 to 7,857
+   * - 12
+     - urgent first
+     - 8
+     - random
+     - 5,916 to 5,959
+
+Eight entries fall short of 7,822 with either accept rule. Twelve entries with round-robin accept reach it with 2 to 4
+tasks to spare. Twelve with urgent-first accept leave 9 to 18 at depth 8 and 30 to 35 at depth 12. A depth of 4
+sustains one task per cycle on an uncontended slice but falls short of the goal under allocation conflicts. Fully
+random slices fall far below it, and the random run only reports its rate. The extra entries add about 8 x 4 x 117 =
+3,744 flip-flops to the top.
+
+IR drop
+~~~~~~~
+
+Ten macros at 3 mW give 30 mW over a slice of 62 x 214 um, about 2.3 W/mm2 before any logic. Inside the slice the
+current travels only the short path from the M6 supply pins down to the cells and macros, so the slice takes 0.5%. The
+top carries the current of all eight slices and the central logic from M9 down to the slice pins, and takes 2.5%. The
+design review (finding R9) starts from a recorded ASAP7 case of 1.3% at 1.6 W/mm2, with feed points spread across each
+pad. Scaled to 2.3 W/mm2 that is about 1.9%, and about 2.1% with the logic added, inside the top's 2.5%.
+
+Feed points
+~~~~~~~~~~~
+
+The feed points on M9 are spread across each bump rather than placed at its centre, to avoid crowding the current into
+a few M9 stripes. They are at most 50 um apart on each rail. A slice is 62 um wide, so at least one feed point of
+each rail lies above each slice.
