@@ -1,0 +1,139 @@
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF ?= signoff
+
+RTL := $(sort $(wildcard rtl/*.v))
+RTL_INCLUDES := $(sort $(wildcard rtl/*.vh))
+
+# slow-corner cells, LVT first because it is the base flavour
+CELL_LIBS_SLOW := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+
+MEMORY_LIST := build/setup/memories.tcl
+MEMORY_LIBS_SLOW = $(shell sed -n 's/^MEMORY_LIBS_SLOW := //p' $(dir $(MEMORY_LIST))memories.mk)
+SLVT_MAX_PCT := 32
+
+# INGRESS_FIFO_DEPTH=4 (or 12) builds the slice with that FIFO depth in a folder of its own
+INGRESS_FIFO_DEPTH ?=
+SLICE_DEFINES := $(if $(INGRESS_FIFO_DEPTH),LTR_INGRESS_FIFO_DEPTH=$(INGRESS_FIFO_DEPTH))
+SLICE_SYNTH := build/synth/slice$(if $(INGRESS_FIFO_DEPTH),-depth$(INGRESS_FIFO_DEPTH))
+TOP_SYNTH := build/synth/top
+
+.PHONY: all setup synth-slice synth-top check-shape check-shape-cases eq-slice place-slice early-slice early-top \
+  validate lock FORCE
+.DELETE_ON_ERROR:
+
+all: synth-slice synth-top check-shape
+
+include tools/flow.mk
+-include tb/bench.mk
+-include model/model.mk
+
+# A stage reruns when the content of its inputs changes, not their dates. Each stage depends on a stamp that holds
+# a hash of its input files and settings, and the stamp is rewritten only when that hash changes.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# memory list
+setup: $(MEMORY_LIST)
+
+$(MEMORY_LIST): FORCE
+	tclsh flow/memories.tcl $(PLATFORM_DIR) $(@D)
+
+# slice synthesis
+synth-slice: $(SLICE_SYNTH)/synth.v $(SLICE_SYNTH)/shape.ok $(SLICE_SYNTH)/vt_share.txt
+
+$(SLICE_SYNTH)/inputs.sha256: $(MEMORY_LIST) FORCE
+	$(call stamp,$(RTL) $(RTL_INCLUDES) constraints/ltr_slice.sdc tools/synth.tcl $(MEMORY_LIST),\
+	  ltr_slice $(SLICE_DEFINES) $(CELL_LIBS_SLOW))
+
+$(SLICE_SYNTH)/synth.v: $(SLICE_SYNTH)/inputs.sha256
+	$(call synthesize,ltr_slice,$(@D),constraints/ltr_slice.sdc,$(SLICE_DEFINES),)
+
+# top synthesis, with the hardened slice as a black box
+synth-top: $(TOP_SYNTH)/synth.v $(TOP_SYNTH)/shape.ok $(TOP_SYNTH)/vt_share.txt
+
+$(TOP_SYNTH)/inputs.sha256: $(MEMORY_LIST) FORCE
+	$(call stamp,$(RTL) $(RTL_INCLUDES) constraints/ltr_top.sdc tools/synth.tcl $(MEMORY_LIST),\
+	  ltr_top ltr_slice $(CELL_LIBS_SLOW))
+
+$(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.sha256
+	$(call synthesize,ltr_top,$(@D),constraints/ltr_top.sdc,,ltr_slice)
+
+# netlist checks
+%/shape.ok: %/synth.v scripts/check_macro_shape.tcl scripts/netlist.tcl
+	tclsh scripts/check_macro_shape.tcl $<
+	touch $@
+
+%/vt_share.txt: %/synth.v scripts/vt_share.tcl scripts/netlist.tcl
+	tclsh scripts/vt_share.tcl $< $(SLVT_MAX_PCT) > $@.new || { cat $@.new; exit 1; }
+	mv -f $@.new $@
+	cat $@
+
+NETLISTS = $(wildcard build/synth/*/synth.v build/pnr/*/*.v)
+
+check-shape: check-shape-cases
+	@test -n "$(strip $(NETLISTS))" || { echo "check-shape: no netlist built yet"; exit 1; }
+	tclsh scripts/check_macro_shape.tcl $(NETLISTS)
+
+# the check must reject a netlist with the withdrawn shape and one that it cannot read
+check-shape-cases:
+	tclsh scripts/check_macro_shape.tcl tests/cases/withdrawn_shape.v | grep 'FAIL.*withdrawn shape fakeram_256x128'
+	tclsh scripts/check_macro_shape.tcl tests/cases/truncated_netlist.v | grep 'FAIL.*no endmodule'
+
+# equivalence of the slice netlist with the RTL
+EQ_SLICE_NETLIST ?= $(SLICE_SYNTH)/synth.v
+
+eq-slice: build/eq/slice/passed
+
+build/eq/slice/inputs.sha256: $(EQ_SLICE_NETLIST) $(MEMORY_LIST) FORCE
+	$(call stamp,$(EQ_SLICE_NETLIST) $(RTL) $(RTL_INCLUDES) $(MEMORY_LIST),$(SLICE_DEFINES) $(EQ_WALL_S))
+
+build/eq/slice/passed: build/eq/slice/inputs.sha256
+	$(call prove,ltr_slice,$(EQ_SLICE_NETLIST),$(SLICE_SYNTH)/stages,build/eq/slice/run,$(SLICE_DEFINES))
+	cp $< $@
+
+# slice placement
+SLICE_PNR := build/pnr/ltr_slice
+SLICE_FLOW := flow/ltr_slice/setup.tcl $(sort $(wildcard flow/lib/*.tcl)) flow/pins/ltr_slice.pins \
+  constraints/ltr_slice.sdc $(MEMORY_LIST)
+
+# $(1) stage, $(2) its script, $(3) the stage before it
+define slice_stage
+$(SLICE_PNR)/$(1).sha256: $(3) FORCE
+	$$(call stamp,$(3) flow/ltr_slice/$(2).tcl $(SLICE_FLOW))
+
+$(SLICE_PNR)/$(1).odb: $(SLICE_PNR)/$(1).sha256
+	$$(call layout_step,flow/ltr_slice/$(2).tcl,$(SLICE_PNR),$(1),$(SLICE_SYNTH)/synth.v,constraints/ltr_slice.sdc)
+endef
+
+$(eval $(call slice_stage,1_floorplan,floorplan,$(SLICE_SYNTH)/synth.v))
+$(eval $(call slice_stage,2_pdn,pdn,$(SLICE_PNR)/1_floorplan.odb))
+$(eval $(call slice_stage,3_scan_swap,scan_swap,$(SLICE_PNR)/2_pdn.odb))
+$(eval $(call slice_stage,4_global_place,global_place,$(SLICE_PNR)/3_scan_swap.odb))
+$(eval $(call slice_stage,5_scan_stitch,scan_stitch,$(SLICE_PNR)/4_global_place.odb))
+$(eval $(call slice_stage,6_detail_place,detail_place,$(SLICE_PNR)/5_scan_stitch.odb))
+
+place-slice: $(SLICE_PNR)/6_detail_place.odb
+
+# early sign-off on the placed layout where there is one, else on the netlist
+EARLY_SLICE ?= $(firstword $(wildcard $(SLICE_PNR)/6_detail_place.def) $(SLICE_SYNTH)/synth.v)
+EARLY_TOP ?= $(TOP_SYNTH)/synth.v
+
+early-slice: $(EARLY_SLICE)
+	$(SIGNOFF) run signoff/ltr_slice.toml --early $(EARLY_SLICE)
+
+early-top: $(EARLY_TOP)
+	$(SIGNOFF) run signoff/ltr_top.toml --early $(EARLY_TOP)
+
+validate:
+	$(SIGNOFF) validate signoff/ltr_slice.toml
+	$(SIGNOFF) validate signoff/ltr_top.toml
+
+lock:
+	$(SIGNOFF) lock
+
+FORCE:

@@ -1,0 +1,89 @@
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+set shift [expr {$mode eq "shift"}]
+
+# core clock
+set core_period [expr {$shift ? 10000 : 1111}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+
+# ring clock
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 33 [get_clocks {core_clk ring_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk ring_clk}]
+
+# on-chip variation
+# The memories sit inside the slice, whose own constraints give them the wider derate.
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# test controls
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    # the sign-off modes hold the test controls, which the flow leaves free so that shift paths get hold repair
+    set_case_analysis $shift [get_ports scan_en]
+    set_case_analysis $shift [get_ports test_mode]
+}
+
+# drivers and loads
+if {![info exists ::env(LTR_SDC_NO_DRIVERS)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# ingress ports
+# In shift every port takes 4000 ps of the 10 ns clock.
+set budget [expr {$shift ? 4000 : 555}]
+set_input_delay {*}$core_outside -max $budget [get_ports {ing*_valid ing*_task*}]
+set_input_delay {*}$core_outside -min 0 [get_ports {ing*_valid ing*_task*}]
+set_output_delay {*}$core_outside -max $budget [get_ports ing*_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports ing*_ready]
+
+# dispatch ports
+set budget [expr {$shift ? 4000 : 444}]
+set_output_delay {*}$core_outside -max $budget [get_ports {disp*_valid disp*_task*}]
+set_output_delay {*}$core_outside -min 0 [get_ports {disp*_valid disp*_task*}]
+set_input_delay {*}$core_outside -max $budget [get_ports disp*_credit]
+set_input_delay {*}$core_outside -min 0 [get_ports disp*_credit]
+
+# migration-update port
+set budget [expr {$shift ? 4000 : 500}]
+set_input_delay {*}$core_outside -max $budget [get_ports {mig_valid mig_update*}]
+set_input_delay {*}$core_outside -min 0 [get_ports {mig_valid mig_update*}]
+set_output_delay {*}$core_outside -max $budget [get_ports mig_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports mig_ready]
+
+# register ring
+set_input_delay {*}$ring_outside -max 4000 [get_ports {ring_in_valid ring_in_flit*}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_valid ring_in_flit*}]
+set_output_delay {*}$ring_outside -max 4000 [get_ports {ring_out_valid ring_out_flit*}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_flit*}]
+
+# test ports
+# They take 40% of the core period in func as in shift.
+set budget [expr {$shift ? 4000 : 444}]
+set_input_delay {*}$core_outside -max $budget [get_ports {scan_en test_mode scan_in*}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode scan_in*}]
+set_output_delay {*}$core_outside -max $budget [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# resets
+# Both resets assert asynchronously and are released through a synchronizer, so only their arrival is bounded.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+# a synchronizer's first stage has no hold requirement against an asynchronous pin
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+
+# core and ring crossings
+# The clocks are asynchronous, so a crossing is bounded to one core period instead of being timed between edges.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# the two clocks have no fixed phase, so a hold check between them has no meaning
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

@@ -1,0 +1,324 @@
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    utl::error FLW 60 "no master $name is loaded"
+  }
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $units}] [expr {double([$master getHeight]) / $units}]]
+}
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+# pins are spread evenly between start and end on a south or north edge,
+# alternating between the layers given
+proc place_pin_span {ports layers start end edge} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  if {$edge eq "south"} {
+    set fixed [expr {double([$die yMin]) / $units}]
+  } else {
+    set fixed [expr {double([$die yMax]) / $units}]
+  }
+  set pitch [expr {($end - $start) / [llength $ports]}]
+  set index 0
+  foreach port $ports {
+    if {[$block findBTerm $port] eq "NULL"} {
+      utl::error FLW 61 "$port is no port of [$block getName]"
+    }
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    lassign [track_origin_and_step $layer] origin step
+    set along [expr {$start + ($index + 0.5) * $pitch}]
+    set track [expr {round(($along * $units - $origin) / double($step))}]
+    set along [expr {($origin + $track * $step) / double($units)}]
+    place_pin -pin_name $port -layer $layer -location [list $along $fixed] -force_to_die_boundary
+    incr index
+  }
+  return $pitch
+}
+
+proc instance_name_key {inst} {
+  regexp {(\d+)\D*$} [$inst getName] -> index
+  return $index
+}
+
+proc block_instances {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [instance_name_key $inst] $inst]
+    }
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 $found] {
+    lappend ordered [lindex $entry 1]
+  }
+  return $ordered
+}
+
+proc iterm_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 62 "[$inst getName] has no pin $pin"
+  }
+  return [$iterm getNet]
+}
+
+# a constant net that lost its last load is removed with its tie cell
+proc drop_if_unloaded {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] > 1} {
+    return
+  }
+  if {[llength $iterms] == 1} {
+    set driver [[lindex $iterms 0] getInst]
+    if {![string match TIE* [[$driver getMaster] getName]]} {
+      return
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+}
+
+proc connect_input {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  drop_if_unloaded $old
+}
+
+proc order_north_to_south {insts} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend keyed [list $y $inst]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -decreasing -index 0 $keyed] {
+    lappend ordered [lindex $entry 1]
+  }
+  return $ordered
+}
+
+# A chain must not leave its top segment on a synchronizer's first stage.
+proc move_sync_off_end {chain sync_pattern} {
+  set end [expr {[llength $chain] - 1}]
+  while {$end > 0 && [string match $sync_pattern [[lindex $chain $end] getName]]} {
+    set chain [lreplace $chain [expr {$end - 1}] $end [lindex $chain $end] [lindex $chain [expr {$end - 1}]]]
+    incr end -1
+  }
+  return $chain
+}
+
+# Top chain k runs from scan_in[k] through a strip of the top's own flops,
+# taken west to east by chain, then through the chains of slice k in series
+# to scan_out[k]. The ring-domain flops head the chain whose strip holds
+# them, behind a lockup latch on the ring clock.
+proc stitch_top_chains {in_ports out_ports slices slice_chains ring_flops lockup_master sync_pattern} {
+  set block [ord::get_db_block]
+  set chains [llength $in_ports]
+
+  set ring_names {}
+  foreach inst $ring_flops {
+    lappend ring_names [$inst getName]
+  }
+  set ring_names [lsort $ring_names]
+  set keyed {}
+  foreach inst [scan_flops] {
+    if {[lsearch -exact -sorted $ring_names [$inst getName]] >= 0} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend keyed [list $x $inst]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set total [expr {[llength $keyed] + [llength $ring_flops]}]
+
+  set ring_chain -1
+  if {[llength $ring_flops]} {
+    set sum 0
+    foreach inst $ring_flops {
+      incr sum [lindex [$inst getLocation] 0]
+    }
+    set centre [expr {$sum / [llength $ring_flops]}]
+    set before 0
+    foreach entry $keyed {
+      if {[lindex $entry 0] >= $centre} {
+        break
+      }
+      incr before
+    }
+    set ring_chain [expr {min($chains - 1, $before * $chains / max(1, [llength $keyed]))}]
+  }
+
+  set first 0
+  set lengths {}
+  for {set k 0} {$k < $chains} {incr k} {
+    set share [expr {($k + 1) * $total / $chains - $k * $total / $chains}]
+    if {$k == $ring_chain} {
+      set share [expr {$share - [llength $ring_flops]}]
+    }
+    set strip {}
+    foreach entry [lrange $keyed $first [expr {$first + $share - 1}]] {
+      lappend strip [lindex $entry 1]
+    }
+    incr first $share
+    set chain [move_sync_off_end [order_north_to_south $strip] $sync_pattern]
+
+    set previous_net [port_net [lindex $in_ports $k]]
+    if {$k == $ring_chain} {
+      foreach inst [order_north_to_south $ring_flops] {
+        connect_input $inst SI $previous_net
+        set previous_net [output_net $inst QN]
+        set last_ring $inst
+      }
+      set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_master] scan_lockup_$k]
+      [$latch findITerm D] connect $previous_net
+      [$latch findITerm CLK] connect [iterm_net $last_ring CLK]
+      lassign [$last_ring getLocation] x y
+      $latch setLocation $x $y
+      $latch setPlacementStatus PLACED
+      set previous_net [output_net $latch Q]
+    }
+    foreach inst $chain {
+      connect_input $inst SI $previous_net
+      set previous_net [output_net $inst QN]
+    }
+
+    set slice [lindex $slices $k]
+    for {set j 0} {$j < $slice_chains} {incr j} {
+      connect_input $slice "scan_in\[$j\]" $previous_net
+      set scan_out [$slice findITerm "scan_out\[$j\]"]
+      set net [$scan_out getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+        utl::error FLW 63 "[$slice getName]/scan_out\[$j\] already drives logic"
+      }
+      set previous_net [output_net $slice "scan_out\[$j\]"]
+    }
+
+    set out_bterm [$block findBTerm [lindex $out_ports $k]]
+    set tie_net [$out_bterm getNet]
+    $out_bterm disconnect
+    drop_if_unloaded $tie_net
+    $out_bterm connect $previous_net
+
+    set length [llength $chain]
+    if {$k == $ring_chain} {
+      set length "$length+[llength $ring_flops] ring"
+    }
+    lappend lengths $length
+  }
+  puts "top scan chains: top flops $lengths, each followed by $slice_chains slice chains"
+  return $lengths
+}
+
+# Feed points for sign-off: bumps of bump_size on a bump_pitch grid for
+# each net, the two nets offset by half a pitch in x and y, and three
+# points along every strap of the net that crosses a bump.
+proc supply_feed_points {net_name layer_name bump_pitch bump_size offset} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set die_width [expr {double([$die xMax]) / $units}]
+  set die_height [expr {double([$die yMax]) / $units}]
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[[$box getTechLayer] getName] ne $layer_name || [$box isVia]} {
+        continue
+      }
+      lappend straps [list [expr {($box xMin + [$box xMax]) / 2.0 / $units}] \
+        [expr {double([$box yMin]) / $units}] [expr {double([$box yMax]) / $units}]]
+    }
+  }
+  if {[llength $straps] == 0} {
+    utl::error FLW 64 "$net_name has no $layer_name straps"
+  }
+  set columns [expr {int(($die_width - $bump_size) / $bump_pitch)}]
+  set rows [expr {int(($die_height - $bump_size) / $bump_pitch)}]
+  set x0 [expr {($die_width - ($columns - 1) * $bump_pitch) / 2.0 + $offset - $bump_pitch / 4.0}]
+  set y0 [expr {($die_height - ($rows - 1) * $bump_pitch) / 2.0 + $offset - $bump_pitch / 4.0}]
+  set points {}
+  set bumps 0
+  for {set i 0} {$i < $columns} {incr i} {
+    for {set j 0} {$j < $rows} {incr j} {
+      set bump_x [expr {$x0 + $i * $bump_pitch}]
+      set bump_y [expr {$y0 + $j * $bump_pitch}]
+      set fed 0
+      foreach strap $straps {
+        lassign $strap x ylow yhigh
+        if {abs($x - $bump_x) > $bump_size / 2.0} {
+          continue
+        }
+        foreach dy {-5.4 0 5.4} {
+          set y [expr {$bump_y + $dy}]
+          if {$y > $ylow && $y < $yhigh} {
+            lappend points [list $layer_name [format %.3f $x] [format %.3f $y]]
+            incr fed
+          }
+        }
+      }
+      if {$fed} {
+        incr bumps
+      }
+    }
+  }
+  puts "$net_name: [llength $points] feed points on $bumps bumps"
+  return $points
+}
+
+proc iterm_layer {iterm} {
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL"} {
+        return [$layer getName]
+      }
+    }
+  }
+  utl::error FLW 65 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no pin shape"
+}
+
+# the port is placed on the die's south edge at the x of the block pin that
+# it is wired to, on the layer that the block pin's layer maps to
+proc place_pin_below {port inst pin layer_map} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 66 "[$inst getName] has no pin $pin for port $port"
+  }
+  set layer [dict get $layer_map [iterm_layer $iterm]]
+  set box [$iterm getBBox]
+  lassign [track_origin_and_step $layer] origin step
+  set track [expr {round((([$box xMin] + [$box xMax]) / 2.0 - $origin) / double($step))}]
+  set x [expr {($origin + $track * $step) / double($units)}]
+  set y [expr {double([[$block getDieArea] yMin]) / $units}]
+  place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
+}
+
+# every port's pin must lie east of the one before it in the order file
+proc check_pin_order {ports} {
+  set block [ord::get_db_block]
+  set previous ""
+  set previous_x -1
+  foreach port $ports {
+    set box [[$block findBTerm $port] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$x <= $previous_x} {
+      utl::error FLW 67 "pin $port lies west of $previous, against the pin order"
+    }
+    set previous $port
+    set previous_x $x
+  }
+}
