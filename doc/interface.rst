@@ -41,14 +41,19 @@ Reset of the core domain alone
   masks return to their reset values, the slice registers return to their reset values and all error counters are
   cleared. ``ing<i>_ready`` and ``mig_ready`` are low from the cycle after ``core_rst_n`` falls until the
   initialization walk has finished, which takes 256 ``core_clk`` cycles after the internal reset is released (about
-  262 cycles after ``core_rst_n`` rises). ``disp<e>_valid`` is low during reset. The dispatch credit counters
+  262 cycles after ``core_rst_n`` rises). The core reset reaches the slices through two registers, so
+  ``disp<e>_valid`` is low from the fourth rising edge of ``core_clk`` after ``core_rst_n`` falls until the end of
+  the reset. An engine must ignore ``disp<e>_valid`` while ``core_rst_n`` is low. The dispatch credit counters
   reload to their initial count, so the engines' receive buffers and credit logic must be reset by the same
   ``core_rst_n``, with both ends starting empty. A register access that is pending on the ring side when the core
   reset arrives is answered with the status ``error``, and a request that arrives while the core domain is in reset
   is answered with ``retry``.
 
 Reset of the ring domain alone
-  The ring node drops any flit that it holds and outputs no flit while in reset. ``ring_out_valid`` is low. If the
+  The ring node drops any flit that it holds and outputs no flit while in reset. ``ring_out_valid`` is low. The
+  ring reset is released through a two-stage synchronizer, so the ring node takes its first flit at the third rising
+  edge of ``ring_clk`` after ``ring_rst_n`` rises, and a flit that arrives earlier is dropped. That edge is the end
+  of the ring reset at the port. If the
   core side is running an access for the ring side when the ring reset arrives, the access is completed on the core
   side (a write takes effect) and its response is discarded. A request that has not yet reached the core side when
   the ring reset arrives is never performed. Software must therefore treat an access that was pending across a ring

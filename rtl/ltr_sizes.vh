@@ -1,7 +1,7 @@
 `ifdef LTR_INGRESS_FIFO_DEPTH
 localparam INGRESS_FIFO_DEPTH = `LTR_INGRESS_FIFO_DEPTH;
 `else
-localparam INGRESS_FIFO_DEPTH = 8;
+localparam INGRESS_FIFO_DEPTH = 12;
 `endif
 localparam INGRESS_BUFFER_DEPTH = 12;
 localparam DISPATCH_CREDITS = 4;
