@@ -218,10 +218,12 @@ remove
   A valid way that holds the tag is made invalid. When no way holds it, the set is unchanged.
 
 An update whose engine is not served by the region's slice (``engine[4:2]`` differs from the slice number) is dropped
-without effect and counted in that slice's ``UPDATE_DROPPED`` counter.
+without effect and counted in that slice's ``UPDATE_DROPPED`` counter. It takes no directory slot and keeps its
+place in the order of updates.
 
-When one of the set's two words has an uncorrectable error, both ways of that word are made invalid (and the victim
-pointer set to 0 when it is word 0) before the operation is applied, and the error is counted. A damaged tag can
+When a word of the set has an uncorrectable error, both ways of that word are made invalid (and the victim pointer
+set to 0 when it is word 0) before the operation is applied, and the error is counted once, as for any read. When
+both words are uncorrectable, both are cleared. A damaged tag can
 therefore never be written back with fresh check bits.
 
 Updates are applied in the order in which they were accepted. Two updates for one set are applied one after the other,

@@ -463,10 +463,12 @@ module ltr_tb;
     return 4 * slice + $urandom_range(3);
   endfunction
 
-  function automatic void shuffle(ref int values [$], input int count);
+  typedef int order_t [$];
+
+  function automatic order_t shuffled(int count);
+    order_t values;
     int other;
     int swap;
-    values.delete();
     for (int k = 0; k < count; k++)
       values.push_back(k);
     for (int k = count - 1; k > 0; k--) begin
@@ -475,6 +477,7 @@ module ltr_tb;
       values[k] = values[other];
       values[other] = swap;
     end
+    return values;
   endfunction
 
   function automatic bit traffic_pending();
@@ -650,10 +653,10 @@ module ltr_tb;
     int slice;
     int local_engine;
     if (slice_order[port].size() == 0)
-      shuffle(slice_order[port], 8);
+      slice_order[port] = shuffled(8);
     slice = slice_order[port].pop_front();
     if (engine_order[port][slice].size() == 0)
-      shuffle(engine_order[port][slice], 4);
+      engine_order[port][slice] = shuffled(4);
     local_engine = engine_order[port][slice].pop_front();
     return region_for_engine(4 * slice + local_engine, 1'($urandom_range(1)));
   endfunction
