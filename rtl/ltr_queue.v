@@ -20,10 +20,10 @@ module ltr_queue (
 );
 
     reg         write_valid;
-    reg [111:0] write_task;
-    reg [8:0]   stored_count;
-    reg [7:0]   write_address;
-    reg [7:0]   read_address;
+    reg [63:0]  write_low;
+    reg [63:0]  write_high;
+    reg [8:0]   write_pointer;
+    reg [8:0]   read_pointer;
     reg         read_pending;
     reg         write_turn;
     reg [1:0]   head_count;
@@ -46,14 +46,19 @@ module ltr_queue (
     wire        low_uncorrectable;
     wire        high_uncorrectable;
 
-    wire stored_empty = (stored_count == 9'd0);
+    wire stored_empty = (write_pointer == read_pointer);
     wire push;
     wire pop = head_pop & head_valid;
 
     // port arbitration
+    // both outcomes are prepared from registers and head_pop picks one late,
+    // because it arrives from the dispatch credit counter
     wire head_reserved = (head_count == 2'd2) | ((head_count == 2'd1) & read_pending);
-    wire read_due = ~stored_empty & (~head_reserved | pop);
-    wire do_read = read_due & ~(write_valid & write_turn);
+    wire read_after_pop = ~stored_empty & ~(write_valid & write_turn);
+    wire read_without_pop = read_after_pop & ~head_reserved;
+    wire [7:0] address_after_pop = read_after_pop ? read_pointer[7:0] : write_pointer[7:0];
+    wire [7:0] address_without_pop = read_without_pop ? read_pointer[7:0] : write_pointer[7:0];
+    wire do_read = pop ? read_after_pop : read_without_pop;
     wire do_write = write_valid & ~do_read;
 
     assign full = (task_count >= threshold) | (write_valid & ~do_write);
@@ -67,15 +72,14 @@ module ltr_queue (
     wire drop = read_pending & (low_uncorrectable | high_uncorrectable);
     wire head_write = bypass | (read_pending & ~drop);
     wire head_load = bypass | read_pending;
-    wire [111:0] head_data = bypass ? push_task : {high_data[55:0], low_data[55:0]};
+    wire [111:0] head_data = read_pending ? {high_data[55:0], low_data[55:0]} : push_task;
 
     // control state
     always @(posedge clk) begin
         if (!rst_n) begin
             write_valid <= 1'b0;
-            stored_count <= 9'd0;
-            write_address <= 8'd0;
-            read_address <= 8'd0;
+            write_pointer <= 9'd0;
+            read_pointer <= 9'd0;
             read_pending <= 1'b0;
             write_turn <= 1'b0;
             head_count <= 2'd0;
@@ -89,14 +93,12 @@ module ltr_queue (
             read_pending <= do_read;
 
             if (do_write) begin
-                stored_count <= stored_count + 9'd1;
-                write_address <= write_address + 8'd1;
+                write_pointer <= write_pointer + 9'd1;
                 write_turn <= 1'b0;
             end
 
             if (do_read) begin
-                stored_count <= stored_count - 9'd1;
-                read_address <= read_address + 8'd1;
+                read_pointer <= read_pointer + 9'd1;
                 write_turn <= 1'b1;
             end
 
@@ -111,7 +113,8 @@ module ltr_queue (
             if (pop)
                 head_read_slot <= ~head_read_slot;
 
-            task_count <= task_count + {8'd0, push} - {8'd0, pop} - {8'd0, drop};
+            // a dropped record leaves the count one cycle late, off the decoder path
+            task_count <= task_count + {8'd0, push} - {8'd0, pop} - {8'd0, err_uncorrectable};
 
             err_corrected <= read_pending & ~drop & (low_corrected | high_corrected);
             err_uncorrectable <= drop;
@@ -122,7 +125,7 @@ module ltr_queue (
     assign head_task = head_read_slot ? head_entry1 : head_entry0;
     assign occupancy = task_count;
 
-    // write buffer
+    // encode into the write buffer
     wire write_clk;
 
     ltr_clock_gate u_gate_write (
@@ -132,8 +135,22 @@ module ltr_queue (
         .gated_clk   (write_clk)
     );
 
+    wire [63:0] push_low;
+    wire [63:0] push_high;
+
+    ltr_secded_enc u_enc_low (
+        .data ({1'b0, push_task[55:0]}),
+        .code (push_low)
+    );
+
+    ltr_secded_enc u_enc_high (
+        .data ({1'b0, push_task[111:56]}),
+        .code (push_high)
+    );
+
     always @(posedge write_clk) begin
-        write_task <= push_task;
+        write_low <= push_low;
+        write_high <= push_high;
     end
 
     // head buffer
@@ -164,28 +181,15 @@ module ltr_queue (
         head_entry1 <= head_data;
     end
 
-    // encode and inject
-    wire [63:0] low_encoded;
-    wire [63:0] high_encoded;
-
-    ltr_secded_enc u_enc_low (
-        .data ({1'b0, write_task[55:0]}),
-        .code (low_encoded)
-    );
-
-    ltr_secded_enc u_enc_high (
-        .data ({1'b0, write_task[111:56]}),
-        .code (high_encoded)
-    );
-
-    assign low_code = inject_low_arm ? (low_encoded ^ inject_flip) : low_encoded;
-    assign high_code = inject_high_arm ? (high_encoded ^ inject_flip) : high_encoded;
+    // injection
+    assign low_code = inject_low_arm ? (write_low ^ inject_flip) : write_low;
+    assign high_code = inject_high_arm ? (write_high ^ inject_flip) : write_high;
     assign inject_low_done = do_write & inject_low_arm;
     assign inject_high_done = do_write & inject_high_arm;
 
     // macro pair
     assign ram_enable = do_read | do_write;
-    assign ram_address = do_write ? write_address : read_address;
+    assign ram_address = pop ? address_after_pop : address_without_pop;
 
     ltr_sram_256x64 u_ram_low (
         .clk        (clk),

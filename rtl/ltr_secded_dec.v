@@ -51,12 +51,24 @@ module ltr_secded_dec (
     assign parity_error = ^code;
 
     // correction
+    // the syndrome is predecoded in two halves so that each data bit needs a
+    // single and gate after the decode, which keeps the path after the sram short
+    wire [7:0] low_match;
+    wire [7:0] high_match;
     wire [56:0] flip;
+
+    generate
+        for (i = 0; i < 8; i = i + 1) begin : g_match
+            localparam [2:0] VALUE = i;
+            assign low_match[i] = (syndrome[2:0] == VALUE);
+            assign high_match[i] = parity_error & (syndrome[5:3] == VALUE);
+        end
+    endgenerate
 
     generate
         for (i = 0; i < 57; i = i + 1) begin : g_flip
             localparam [5:0] COLUMN = column(i);
-            assign flip[i] = parity_error & (syndrome == COLUMN);
+            assign flip[i] = high_match[COLUMN[5:3]] & low_match[COLUMN[2:0]];
         end
     endgenerate
 

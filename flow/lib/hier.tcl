@@ -110,7 +110,7 @@ proc order_north_to_south {insts} {
   return $ordered
 }
 
-# A chain must not leave its top segment on a synchronizer's first stage.
+# no segment may end on a synchronizer's first stage
 proc move_sync_off_end {chain sync_pattern} {
   set end [expr {[llength $chain] - 1}]
   while {$end > 0 && [string match $sync_pattern [[lindex $chain $end] getName]]} {
@@ -120,10 +120,9 @@ proc move_sync_off_end {chain sync_pattern} {
   return $chain
 }
 
-# Top chain k runs from scan_in[k] through a strip of the top's own flops,
-# taken west to east by chain, then through the chains of slice k in series
-# to scan_out[k]. The ring-domain flops head the chain whose strip holds
-# them, behind a lockup latch on the ring clock.
+# chain k takes the k-th strip of top flops from the west, north to south,
+# then the chains of slice k in series; the ring flops head the chain whose
+# strip holds them, behind a lockup latch that opens on the low ring clock
 proc stitch_top_chains {in_ports out_ports slices slice_chains ring_flops lockup_master sync_pattern} {
   set block [ord::get_db_block]
   set chains [llength $in_ports]
@@ -222,9 +221,8 @@ proc stitch_top_chains {in_ports out_ports slices slice_chains ring_flops lockup
   return $lengths
 }
 
-# Feed points for sign-off: bumps of bump_size on a bump_pitch grid for
-# each net, the two nets offset by half a pitch in x and y, and three
-# points along every strap of the net that crosses a bump.
+# bumps of each net on a square grid, the two nets offset by half a pitch,
+# with three points on every strap of the net under a bump
 proc supply_feed_points {net_name layer_name bump_pitch bump_size offset} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -234,10 +232,10 @@ proc supply_feed_points {net_name layer_name bump_pitch bump_size offset} {
   set straps {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if {[[$box getTechLayer] getName] ne $layer_name || [$box isVia]} {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
         continue
       }
-      lappend straps [list [expr {($box xMin + [$box xMax]) / 2.0 / $units}] \
+      lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
         [expr {double([$box yMin]) / $units}] [expr {double([$box yMax]) / $units}]]
     }
   }
@@ -321,4 +319,93 @@ proc check_pin_order {ports} {
     set previous $port
     set previous_x $x
   }
+}
+
+# cells in the central region and in the strip, with the strip's logic listed
+proc report_placement_regions {stage} {
+  set block [ord::get_db_block]
+  set strip {}
+  foreach blockage [$block getBlockages] {
+    lappend strip [$blockage getBBox]
+  }
+  set area [dict create central 0.0 strip 0.0]
+  set cells [dict create central 0 strip 0]
+  set logic {}
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+      continue
+    }
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set where central
+    foreach keepout $strip {
+      if {$x >= [$keepout xMin] && $x < [$keepout xMax] && $y >= [$keepout yMin] && $y < [$keepout yMax]} {
+        set where strip
+        break
+      }
+    }
+    dict incr cells $where
+    dict set area $where [expr {[dict get $area $where] + [master_area $master]}]
+    if {$where eq "strip" && ![regexp {^(BUF|INV|HB|TAPCELL)} [$master getName]]} {
+      lappend logic $inst
+    }
+  }
+  set stream [open $::report_dir/$stage.regions.rpt w]
+  foreach where {central strip} {
+    set line [format "%s %-8s %6d cells %9.1f um2" $stage $where [dict get $cells $where] [dict get $area $where]]
+    puts $line
+    puts $stream $line
+  }
+  puts $stream "[llength $logic] logic cells in the strip"
+  foreach inst $logic {
+    puts $stream "  [$inst getName] ([[$inst getMaster] getName])"
+  }
+  close $stream
+  return [llength $logic]
+}
+
+# the block pins of a port's net move to a branch of their own, so that the
+# port's buffer tree serves only the top's cells
+proc split_block_branch {port} {
+  set block [ord::get_db_block]
+  set root [port_net $port]
+  set branch [odb::dbNet_create $block ${port}_blocks]
+  foreach iterm [$root getITerms] {
+    if {[[$iterm getInst] isBlock]} {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+  }
+  return $branch
+}
+
+# the branch gets a driver beside the first buffer of the port's tree
+proc drive_branch {port branch master_name} {
+  set block [ord::get_db_block]
+  set root [port_net $port]
+  set trunk [[lindex [$root getITerms] 0] getInst]
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] [$branch getName]_driver]
+  [$driver findITerm A] connect $root
+  [$driver findITerm Y] connect $branch
+  $driver setLocation {*}[$trunk getLocation]
+  $driver setPlacementStatus PLACED
+  return $driver
+}
+
+# nets that join a port to a block pin and to nothing else
+proc port_to_block_nets {master_name} {
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] != 1} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [[[lindex $iterms 0] getInst] getMaster] eq [[ord::get_db] findMaster $master_name]} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
 }

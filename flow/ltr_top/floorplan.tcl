@@ -13,7 +13,7 @@ if {[llength $slices] != $slice_count} {
   utl::error FLW 70 "found [llength $slices] $slice_master instances, expected $slice_count"
 }
 lassign [master_size $slice_master] slice_width slice_height
-lassign [master_size $tap_cell] site_width row_height
+set row_height [lindex [master_size $tap_cell] 1]
 
 # outline from the slice abstract
 set core_left [snap_up $die_margin $slice_grid]
@@ -21,7 +21,7 @@ set core_bottom [snap_up $die_margin [expr {2 * $row_height}]]
 set slice_pitch [snap_down [expr {$slice_width + $slice_channel_max}] $slice_grid]
 set channel [expr {$slice_pitch - $slice_width}]
 set slice_y [expr {$core_bottom + [snap_up $south_strip [expr {2 * $row_height}]]}]
-set west_end [expr {$core_left + 3 * $slice_pitch + $slice_width}]
+set west_end [expr {$core_left + ($slice_count / 2 - 1) * $slice_pitch + $slice_width}]
 set east_start [snap_up [expr {$west_end + $central_width}] $slice_grid]
 set slice_x {}
 for {set s 0} {$s < $slice_count} {incr s} {
@@ -51,15 +51,7 @@ check_macros
 # central region and keep-outs
 set central_width_placed [expr {$east_start - $west_end}]
 set central_area [expr {$central_width_placed * ($core_top - $core_bottom)}]
-# Channels and the strip under the slices take only buffers and repeaters, so their blockages are soft:
-# global placement keeps logic out, while legalization may still put repair buffers there.
-for {set s 0} {$s < $slice_count - 1} {incr s} {
-  if {$s == $slice_count / 2 - 1} {
-    continue
-  }
-  set x [expr {[lindex $slice_x $s] + $slice_width}]
-  create_blockage -region [list $x $slice_y [lindex $slice_x [expr {$s + 1}]] $core_top] -soft
-}
+# soft, so that repair can still put repeaters and port buffers in the strip
 create_blockage -region [list $core_left $core_bottom $west_end $slice_y] -soft
 create_blockage -region [list $east_start $core_bottom $core_right $slice_y] -soft
 
@@ -91,9 +83,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
-
-# sizes
+# cell area and utilization
 set cell_area 0.0
 foreach inst [$block getInsts] {
   if {![$inst isBlock]} {
@@ -101,6 +91,18 @@ foreach inst [$block getInsts] {
   }
 }
 set scan_growth [scan_area_growth]
+
+# The channels get no rows and hold wires only. A soft blockage would not keep logic out of them, because
+# legalization ignores it and starts again from the global placement.
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -row_min_width [expr {$channel + 0.5}]
+set tap_area 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_cell} {
+    set tap_area [expr {$tap_area + [master_area [$inst getMaster]]}]
+  }
+}
+
 set sizing [list \
   "slice [format %.3f $slice_width] x [format %.3f $slice_height] um" \
   "die [format %.3f $die_width] x [format %.3f $die_height] um, ratio [format %.2f [expr {$die_width / $die_height}]]:1" \
@@ -110,6 +112,7 @@ set sizing [list \
   "south strip [format %.3f [expr {$slice_y - $core_bottom}]] um under the slices" \
   "south pins under the central region every [format %.3f $south_pitch] um, north pins every [format %.3f $north_pitch] um" \
   "cell area (synthesis) [format %.1f $cell_area] um2, scan flop growth [format %.1f $scan_growth] um2" \
+  "taps and end caps [format %.1f $tap_area] um2" \
   "central region utilization [format %.1f [expr {100.0 * ($cell_area + $scan_growth) / $central_area}]] %"]
 set stream [open $report_dir/floorplan.rpt w]
 foreach line $sizing {

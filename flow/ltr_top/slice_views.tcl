@@ -11,8 +11,9 @@ set process [dict get {slow SS typical TT fast FF} $corner]
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL R} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}VT_${process}_nldm_211120.lib*]] {
-    read_liberty $lib
+  # the fast corner has a second, newer view of the simple gates, and the first is kept
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_*.lib*]] 0]
   }
 }
 source $::env(MEMORY_LIST)
@@ -25,7 +26,7 @@ foreach lib [set memory_libs_$corner] {
 
 read_db $::env(SLICE_DB)
 
-# The views must not carry the slow library's driving cell, which would add its delay to every arc.
+# without the input driving cell, whose delay would go into every arc
 set ::env(LTR_SDC_NO_DRIVERS) 1
 foreach sdc $::env(SDC_FILES) {
   read_sdc $sdc
