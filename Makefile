@@ -19,8 +19,8 @@ SLICE_DEFINES := $(if $(INGRESS_FIFO_DEPTH),LTR_INGRESS_FIFO_DEPTH=$(INGRESS_FIF
 SLICE_SYNTH := build/synth/slice$(if $(INGRESS_FIFO_DEPTH),-depth$(INGRESS_FIFO_DEPTH))
 TOP_SYNTH := build/synth/top
 
-.PHONY: all setup synth-slice synth-top check-shape check-shape-cases eq-slice place-slice early-slice early-top \
-  validate lock FORCE
+.PHONY: all setup synth-slice synth-top check-shape check-shape-cases eq-slice place-slice route-slice views-slice \
+  early-slice early-top validate lock FORCE
 .DELETE_ON_ERROR:
 
 all: synth-slice synth-top check-shape
@@ -28,6 +28,7 @@ all: synth-slice synth-top check-shape
 include tools/flow.mk
 -include tb/bench.mk
 -include model/model.mk
+include tools/sim.mk
 
 # A stage reruns when the content of its inputs changes, not their dates. Each stage depends on a stamp that holds
 # a hash of its input files and settings, and the stamp is rewritten only when that hash changes.
@@ -119,6 +120,50 @@ $(eval $(call slice_stage,6_detail_place,detail_place,$(SLICE_PNR)/5_scan_stitch
 
 place-slice: $(SLICE_PNR)/6_detail_place.odb
 
+# slice clock tree, routing and hand-off views
+SLICE_LATE := flow/ltr_slice/corners.tcl tools/hooks/clock_tree.tcl
+
+$(eval $(call slice_stage,7_clock,clock,$(SLICE_PNR)/6_detail_place.odb $(SLICE_LATE)))
+$(eval $(call slice_stage,8_route,route,$(SLICE_PNR)/7_clock.odb $(SLICE_LATE)))
+$(eval $(call slice_stage,9_eco,eco,$(SLICE_PNR)/8_route.odb $(SLICE_LATE)))
+$(eval $(call slice_stage,final,finish,$(SLICE_PNR)/9_eco.odb $(SLICE_LATE)))
+
+route-slice: $(SLICE_PNR)/final.odb
+
+MEMORY_LEFS = $(shell sed -n 's/^MEMORY_LEFS := //p' $(dir $(MEMORY_LIST))memories.mk)
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The kit ships no fakeram layout, so the memories stay empty cells that sign-off takes as their LEF pins.
+$(SLICE_PNR)/final.gds: $(SLICE_PNR)/final.odb scripts/merge_gds.py
+	python3 scripts/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MEMORY_LEFS)) \
+	  $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fakeram.*' --top ltr_slice $(SLICE_PNR)/final.def $@
+
+SLICE_HANDOFF := $(SLICE_PNR)/final.gds $(SLICE_PNR)/final.def $(SLICE_PNR)/final.v $(SLICE_PNR)/ltr_slice.lef \
+  $(SLICE_PNR)/ltr_slice.sdc $(foreach corner,slow typical fast,$(SLICE_PNR)/ltr_slice_$(corner).lib \
+  $(SLICE_PNR)/ltr_slice_$(corner).spef)
+
+views-slice: $(SLICE_HANDOFF) $(SLICE_PNR)/slice.png
+
+$(SLICE_PNR)/final.def $(SLICE_PNR)/final.v: $(SLICE_PNR)/final.odb
+	@test -s $@
+
+$(SLICE_PNR)/ltr_slice_%.lib: $(SLICE_PNR)/final.odb flow/ltr_slice/views.tcl $(SLICE_LATE) $(SLICE_FLOW)
+	$(call layout_view,flow/ltr_slice/views.tcl,$(SLICE_PNR),$*,constraints/ltr_slice.sdc)
+
+$(SLICE_PNR)/ltr_slice_%.spef: $(SLICE_PNR)/ltr_slice_%.lib
+	@test -s $@
+
+$(SLICE_PNR)/ltr_slice.lef $(SLICE_PNR)/ltr_slice.sdc: $(SLICE_PNR)/ltr_slice_slow.lib
+	@test -s $@
+
+# the router draws no picture, so OpenROAD draws the routed DEF
+$(SLICE_PNR)/slice.png: $(SLICE_PNR)/final.odb flow/ltr_slice/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(SLICE_PNR)/final.def IMAGE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -exit -no_init -no_splash -threads 4 -log $(SLICE_PNR)/logs/picture.log flow/ltr_slice/picture.tcl \
+	  > /dev/null 2>&1 || { tail -20 $(SLICE_PNR)/logs/picture.log; exit 1; }
+
 # early sign-off on the placed layout where there is one, else on the netlist
 EARLY_SLICE ?= $(firstword $(wildcard $(SLICE_PNR)/6_detail_place.def) $(SLICE_SYNTH)/synth.v)
 EARLY_TOP ?= $(TOP_SYNTH)/synth.v
@@ -137,3 +182,11 @@ lock:
 	$(SIGNOFF) lock
 
 FORCE:
+
+# the landing checks, as CI runs them
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+include tb/sim_checks.mk
+include tools/pnr_top.mk

@@ -40,8 +40,8 @@ Reset of the core domain alone
   Every task and update inside the router is discarded, the directory is cleared by the initialization walk, the hash
   masks return to their reset values, the slice registers return to their reset values and all error counters are
   cleared. ``ing<i>_ready`` and ``mig_ready`` are low from the cycle after ``core_rst_n`` falls until the
-  initialization walk has finished, which takes 256 ``core_clk`` cycles after the internal reset is released (about
-  262 cycles after ``core_rst_n`` rises). The core reset reaches the slices through two registers, so
+  initialization walk has finished, which takes 256 ``core_clk`` cycles after the internal reset is released (at most
+  265 cycles after ``core_rst_n`` rises). The core reset reaches the slices through two registers, so
   ``disp<e>_valid`` is low from the fourth rising edge of ``core_clk`` after ``core_rst_n`` falls until the end of
   the reset. An engine must ignore ``disp<e>_valid`` while ``core_rst_n`` is low. The dispatch credit counters
   reload to their initial count, so the engines' receive buffers and credit logic must be reset by the same
@@ -504,4 +504,8 @@ Test ports
      - 8
      - chain outputs
 
-In functional operation ``scan_en`` and ``test_mode`` are held at 0.
+In functional operation ``scan_en`` and ``test_mode`` are held at 0, and ``scan_out`` carries no meaning. For shift,
+both resets are held high and ``core_clk`` and ``ring_clk`` are driven by the same 10 ns clock, because one chain
+passes from the ring domain into the core domain through a lockup latch. A chain's output is the complement of the
+bit shifted in when the chain holds an odd number of inverting stages, and the chain lengths and inversions are given
+in the integration notes.

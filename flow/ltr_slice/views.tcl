@@ -1,0 +1,33 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+# One corner a session, because with several loaded every view takes the slow
+# corner's clock-to-output, which hides hold at the top.
+set corner $::env(CORNER)
+set view_dir [file normalize $::env(VIEW_DIR)]
+foreach lib [corner_libraries $corner] {
+  read_liberty $lib
+}
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_db $pnr_dir/final.odb
+
+# The views must not carry the slow library's driving cell, which would add its delay to every arc.
+set ::env(LTR_SDC_NO_DRIVERS) 1
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $view_dir/ltr_slice_$corner.spef
+read_spef $view_dir/ltr_slice_$corner.spef
+report_checks -path_delay max -digits 3
+report_checks -path_delay min -digits 3
+
+write_timing_model -library_name ltr_slice_$corner $view_dir/ltr_slice_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/ltr_slice.lef
+  write_sdc $view_dir/ltr_slice.sdc
+}
