@@ -54,3 +54,13 @@ define layout_step
 	  -log $(2)/logs/$(3).log $(1) > /dev/null 2>&1 || { tail -20 $(2)/logs/$(3).log; exit 1; }
 	@cat $(2)/logs/$(3).time
 endef
+
+# timing view of one corner, in a session of its own: $(1) script, $(2) layout folder, $(3) corner, $(4) constraints
+define layout_view
+	@echo "layout view $(3) in $(2)"
+	@mkdir -p $(2)/logs
+	@PNR_DIR=$(2) VIEW_DIR=$(2) CORNER=$(3) NETLIST=$(2)/final.v SDC_FILES='$(4)' MEMORY_LIST=$(MEMORY_LIST) \
+	PLATFORM_DIR=$(PLATFORM_DIR) /usr/bin/time -f '%e s' -o $(2)/logs/view_$(3).time laypnr -exit -no_init -no_splash \
+	  -threads 8 -log $(2)/logs/view_$(3).log $(1) > /dev/null 2>&1 || { tail -20 $(2)/logs/view_$(3).log; exit 1; }
+	@cat $(2)/logs/view_$(3).time
+endef
