@@ -190,3 +190,5 @@ ci:
 
 include tb/sim_checks.mk
 include tools/pnr_top.mk
+include tools/checks.mk
+include scripts/checks.mk

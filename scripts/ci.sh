@@ -41,7 +41,7 @@ step place-slice make build/pnr/ltr_slice/5_scan_stitch.odb
 step floorplan-slice make check-floorplan-slice
 step floorplan-cases make check-floorplan-cases
 step shape make check-shape
-step equivalence-slice make eq-slice
+step equivalence-slice make eq-slice-placed
 step early-slice make early-slice EARLY_SLICE=build/pnr/ltr_slice/5_scan_stitch.def
 step early-top make early-top
 
