@@ -1,0 +1,77 @@
+# Equivalence of the stitched placement netlist with the RTL. The chains make scan_out differ from the RTL, where
+# it is tied low, so the port is taken off the reference and turned into a wire in a copy of the netlist.
+EQ_PLACED_NETLIST ?= $(SLICE_PNR)/5_scan_stitch.v
+EQ_PLACED := build/eq/slice-placed
+EQ_PLACED_WALL_S ?= 1200
+
+.PHONY: eq-slice-placed eq-slice-placed-cases
+
+eq-slice-placed: $(EQ_PLACED)/passed
+
+$(EQ_PLACED)/inputs.sha256: $(SLICE_PNR)/5_scan_stitch.odb $(MEMORY_LIST) FORCE
+	$(call stamp,$(EQ_PLACED_NETLIST) $(RTL) $(RTL_INCLUDES) $(MEMORY_LIST) scripts/drop_port.tcl,\
+	  $(SLICE_DEFINES) $(EQ_PLACED_WALL_S))
+
+$(EQ_PLACED)/passed: $(EQ_PLACED)/inputs.sha256
+	$(call prove_stitched,$(EQ_PLACED_NETLIST),$(EQ_PLACED)/run,0)
+	cp $< $@
+
+# the proof must fail, with exit 1, on a copy with one NAND gate turned into an AND gate
+eq-slice-placed-cases: $(SLICE_PNR)/5_scan_stitch.odb
+	@mkdir -p $(EQ_PLACED)/cases
+	awk '!done && sub(/^ NAND2x1_ASAP7_75t_/, " AND2x2_ASAP7_75t_") { done = 1 } { print }' $(EQ_PLACED_NETLIST) \
+	  > $(EQ_PLACED)/cases/nand_to_and.v
+	! cmp -s $(EQ_PLACED_NETLIST) $(EQ_PLACED)/cases/nand_to_and.v
+	$(call prove_stitched,$(EQ_PLACED)/cases/nand_to_and.v,$(EQ_PLACED)/cases/run,1)
+	grep -q 'Verdict: NOT-EQUIVALENT' $(EQ_PLACED)/cases/run/eqcheck.log
+
+# $(1) netlist, $(2) folder, $(3) the exit status expected
+define prove_stitched
+	rm -rf $(2)
+	mkdir -p $(2)/in
+	tclsh scripts/drop_port.tcl $(1) scan_out $(2)/in/netlist.v
+	cp -r $(SLICE_SYNTH)/stages $(2)/in/stages
+	@echo "reference of ltr_slice in $(2)"
+	@gatesyn ref --top ltr_slice -I rtl $(addprefix -D ,$(SLICE_DEFINES)) \
+	  $(addprefix --lib ,$(CELL_LIBS_SLOW) $(MEMORY_LIBS_SLOW)) --remove-port scan_out \
+	  --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(RTL) > $(2)/ref.log 2>&1 \
+	  || { tail -20 $(2)/ref.log; exit 1; }
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'ltr_slice'"; \
+	  echo "verilog_design2_top: 'ltr_slice'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(CELL_LIBS_SLOW) $(MEMORY_LIBS_SLOW)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['core_clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "threads: 8"; \
+	  echo "budget_wall_s: $(EQ_PLACED_WALL_S)"; } > $(2)/job.yaml
+	cd $$(realpath $(2)) && /usr/bin/time -f '%e s' -o eq.time eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -3 eqcheck.log; cat eq.time; test $$status -eq $(3)
+endef
+
+# layout targets of each level: $(1) design, $(2) DEF, $(3) stage, $(4) layout folder, $(5) log
+define check_targets
+	@mkdir -p $(dir $(5))
+	@DESIGN=$(1) CHECK_DEF=$(2) CHECK_STAGE=$(3) PNR_DIR=$(4) NETLIST=none SDC_FILES=none MEMORY_LIST=$(MEMORY_LIST) \
+	PLATFORM_DIR=$(PLATFORM_DIR) laypnr -exit -no_init -no_splash -threads 4 scripts/check_targets.tcl > $(5) 2>&1; \
+	  status=$$?; grep -E '^(ok|FAIL|info|     )' $(5); \
+	  if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(5); then tail -5 $(5); fi; exit $$status
+endef
+
+# flat timing of one mode and corner: $(1) mode, $(2) corner, $(3) folder, $(4) top netlist, $(5) top SPEF,
+# $(6) extra settings
+define flat_timing
+	@mkdir -p $(3)
+	@echo "flat timing $(1) $(2) in $(3)"
+	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP=ltr_top FLAT_DIR=$(3) FLAT_SDC=constraints/ltr_top.sdc \
+	TOP_NETLIST=$(strip $(4)) TOP_SPEF=$(strip $(5)) BLOCK_NETLIST=$(SLICE_PNR)/final.v BLOCK_MASTER=ltr_slice \
+	BLOCK_SPEF=$(SLICE_PNR)/ltr_slice_$(2).spef MEMORY_LIST=$(MEMORY_LIST) PLATFORM_DIR=$(PLATFORM_DIR) $(strip $(6)) \
+	laypnr -exit -no_init -no_splash -threads 4 -log $(3)/$(1)_$(2).log scripts/flat_timing.tcl > /dev/null 2>&1; \
+	  status=$$?; grep -E '^(flat|FAIL)' $(3)/$(1)_$(2).log || tail -5 $(3)/$(1)_$(2).log; exit $$status
+endef
