@@ -189,6 +189,7 @@ ci:
 	bash scripts/ci.sh
 
 include tb/sim_checks.mk
+include tools/pnr.mk
 include tools/pnr_top.mk
 include tools/checks.mk
 include scripts/checks.mk

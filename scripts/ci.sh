@@ -27,6 +27,7 @@ signoff_partial() {
     local config="$1"
     local out="$2"
     shift 2
+    mkdir -p "$(dirname "$out")"
     signoff run "$config" --out "$out" "$@" | tee "$out.log"
     tail -n 1 "$out.log" | grep -q '^SIGNOFF PARTIAL'
 }
