@@ -39,3 +39,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops and stitches the four chains, and the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode bypasses the reset synchronizers, which sit in the top; the slice takes a registered reset and declares the port so that every level has the same test interface"

@@ -146,9 +146,11 @@ set ::clock_tree_built 1
 load_constraints
 report_corner_timing 7_clock_tree placement
 
-# setup at the slow corner, hold at the fast one
+# Setup at the slow corner, hold at the fast one. Sign-off has read hold up to
+# 10 ps worse than this flow behind the clock gates, and setup about 30 ps worse
+# here than after routing, hence the margins.
 set setup_margin 30
-set hold_margin 15
+set hold_margin 25
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin

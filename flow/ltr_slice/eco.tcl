@@ -6,7 +6,8 @@ read_extracted 9_eco_before
 lassign [report_corner_timing 9_eco_before none] setup hold
 
 # Only the misses left after routing are repaired here, and only the nets that
-# the repair touches are routed again.
+# the repair touches are routed again. A hold margin here would buffer ports far
+# from their paths, so it is paid before routing.
 if {$setup < 0 || $hold < 0} {
   set setup_margin 5
   set hold_margin 5

@@ -6,8 +6,7 @@ open_corners 7_clock {slow fast}
 global_route -congestion_report_file $report_dir/8_route.congestion.rpt -verbose
 report_corner_timing 8_global_route global_routing
 
-# Repair on the global routes, rerouting only what changed. Sign-off has read
-# hold up to 10 ps worse than this flow behind the clock gates, hence the margin.
+# repair on the global routes, rerouting only what changed
 set setup_margin 15
 set hold_margin 20
 global_route -start_incremental
