@@ -1,0 +1,121 @@
+Runs
+====
+
+Every layout and sign-off run that decided something is listed here, in order. Slack is in ns at the slow corner
+(setup) and the fast corner (hold), as the named tool reported it. A run marked *ideal* had no clock tree yet, and a
+figure marked *estimate* rests on a placed, unrouted slice abstract or on the SRAMs' typical-only timing view. The
+build folder of each run is under ``build/`` and is not committed, so the commit is given for each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area or cells
+     - Record
+   * - synth-1
+     - working tree before 23f835d
+     - both
+     - synthesis
+     - -0.057 (slice), -0.116 (top), ideal
+     -
+     -
+     -
+     -
+     - slice 16,235 cells at depth 8, 15,365 at 4, 17,106 at 12; top 43,446
+     - `synthesis <synth-1.rst>`_
+   * - place-slice-1
+     - a4c6c7e
+     - slice
+     - detailed placement
+     - -0.048, ideal
+     - -0.101
+     - -0.010, ideal
+     -
+     -
+     - 56.9% outside the macros
+     -
+   * - place-top-1
+     - efe3d81
+     - top
+     - detailed placement, global route
+     - +0.019, ideal, estimate
+     - 0
+     - -0.003, ideal
+     - 0
+     -
+     - 44,395 top cells, central region 39.4%
+     - `top placement <place-top-1.rst>`_
+   * - mutants-top-1
+     - 4a4b174
+     - top
+     - sign-off coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     - coverage pass; mutants 25 of 30 and the control draw
+     - `mutants <mutants-top-1.rst>`_
+   * - slice-run1
+     - working tree before acdb16b
+     - slice
+     - whole sign-off
+     - +0.026
+     -
+     - +0.004
+     - 0
+     - 0
+     - 
+     - `slice sign-off <slice-signoff.rst>`_
+   * - slice-run2
+     - working tree before acdb16b
+     - slice
+     - whole sign-off
+     - +0.002
+     -
+     - +0.013
+     - 0
+     - 0
+     - 24,062 placed cells
+     - `slice sign-off <slice-signoff.rst>`_
+   * - slice-run3
+     - working tree before acdb16b
+     - slice
+     - whole sign-off
+     - +0.018
+     -
+     - +0.000
+     - 0
+     - 0
+     - 23,570 placed cells
+     - `slice sign-off <slice-signoff.rst>`_
+   * - slice-run4
+     - acdb16b
+     - slice
+     - whole sign-off
+     - +0.006
+     - 0
+     - +0.011
+     - 0
+     - 0
+     - 25,707 placed cells, 3,901 um2
+     - `slice sign-off <slice-signoff.rst>`_
+   * - slice-run5
+     - 0e58199, with the testbench of the working tree
+     - slice
+     - whole sign-off, recorded
+     - +0.006
+     - 0
+     - +0.011
+     - 0
+     - 0
+     - 25,707 placed cells, 3,901 um2
+     - `slice sign-off <slice-signoff.rst>`_

@@ -1,0 +1,53 @@
+Slice sign-off
+==============
+
+Five whole runs of ``signoff run signoff/ltr_slice.toml`` took the slice from its first routed layout to a layout
+whose timing, routing, DRC, LVS and IR drop pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup
+     - Hold
+     - Failures
+     - Cause and fix
+   * - slice-run1
+     - +0.026
+     - +0.004
+     - netlist reads, parasitics of 166 nets, 97 ports without a buffer, clock slew 64.2 ps at TT (limit 60)
+     - the scan-enable tree gave cells and nets the same names, so the final netlist could not be read; ports were
+       unbuffered; the SRAMs loaded the register leaves. The flow renames the nets, buffers the ports and gives
+       every SRAM its own copy of a leaf buffer.
+   * - slice-run2
+     - +0.002
+     - +0.013
+     - rtl: 950 registers differ
+     - the layout came from a netlist older than the RTL; rebuilt
+   * - slice-run3
+     - +0.018
+     - +0.000
+     - structure (unread test_mode), record
+     - hold margin raised to 25 ps at the clock stage
+   * - slice-run4
+     - +0.006
+     - +0.011
+     - gatesim (one run from one random start), structure, record
+     - test_mode listed under [[allow]] with its reason; gatesim under investigation
+
+slice-run5 repeated slice-run4's layout with ``--record``. Every check but gatesim passed, mutants included::
+
+  SIGNOFF FAIL ltr_slice (not signed off): 26 passed; failed: gatesim; not applicable: frozen, antenna,
+  rebuilt, levels, goals, faults, record
+
+Lines of slice-run4::
+
+  figures: setup_slack_ns=0.006206 hold_slack_ns=0.011307 ir_drop_pct=0.253 router_violations=0
+           drc_violations=0 clock_skew_ns=0.0436 clock_latency_ns=0.314 power_mw=62.74 placed_cells=25707
+  fail gatesim final/test=reset_both,seed=3: fails from seed3: slice 2 UPDATE_DROPPED read 1, expected 2
+
+The setup margin is thin. The hold margin at the clock stage cost about 5,600 hold buffers, a fifth of the slice's
+cells. The kit ships no layout for the SRAM macro, so the macros are empty cells in the GDS and the decks take them
+as their LEF pins. The sign-off figure ``utilisation_pct`` reads 229% because its core area counts only the rows
+between the macro columns. The project's own figure, standard-cell area over the core outside the macros, is in the
+targets check.
