@@ -34,14 +34,15 @@ target is at risk or a fault could pass verification unseen. A covering run that
      - high
      - The stages after a directory read never stall. The directory port grants a slot only when the skid at the end
        of the lookup pipeline can hold all tasks in flight, so the wait moves to the FIFO head.
-     - stall run (thresholds at 1, credits withheld, updates mixed in), directory pipeline model (planned)
+     - stall run (thresholds at 1, credits withheld, updates mixed in), directory pipeline model (make model)
    * - R3
      - The planned 5-cycle credit loop gives a FIFO of depth 4 only 4 grants per 5 cycles per slice, 6.4 tasks per
        cycle in all, although depths of 4 to 12 are accepted.
      - high
      - The slice's credit register feeds the allocator's counter directly. This fix claimed a 4-cycle loop, which
        case 4 showed wrong, and case 4 replaces it.
-     - workload run at depths 4 and 12 (planned)
+     - workload run at depths 4 and 12 (make bench-depth): depth 12 gives 7,855 tasks per 1,000 cycles, depth 4
+       only 6,858 (7,002 slots), a listed miss
    * - R4
      - With toggle signalling across the clock domains, a core reset alone clears the core's toggles while the ring
        side's stay set. The next ring access hangs, or completes at once with a write that never ran. A ring reset
@@ -51,7 +52,7 @@ target is at risk or a fault could pass verification unseen. A covering run that
        while it sees the acknowledge low. Each side sees the other's reset through a synchronizer. The ring node
        answers retry while the core is in reset and ends a pending access with an error.
      - reset_core, reset_ring and reset_both runs (each reset in each phase of an access, then an access in the
-       first cycle after it), four-state reset simulation (planned)
+       first cycle after it), four-state reset simulation (make check-xprop)
    * - R5
      - ``mig_ready`` is registered, so it cannot fall in the cycle in which a held update finds its slice's queue
        full. The next update is accepted into a register that still holds the first, and one update is lost without
@@ -84,7 +85,7 @@ target is at risk or a fault could pass verification unseen. A covering run that
        contains the top's logic, and each slice sits straight above its dispatch pins. The die is then about
        673 x 264 um. Utilization is defined over the core area outside the macros, and the sign-off figure is
        reported beside it.
-     - first top floorplan with its global-route congestion map, outline and utilization script (planned)
+     - first top floorplan with its global-route congestion map, outline and utilization script (make check-targets): 0 overflow, 2.53:1, channels 11.88 um
    * - R9
      - The macros alone give about 2.3 W/mm2 over a slice. Scaling a recorded ASAP7 case (1.3% at 1.6 W/mm2 with
        feed points spread across each pad) gives about 2.1% in the top with logic added, which did not fit the 2.2%
@@ -92,7 +93,7 @@ target is at risk or a fault could pass verification unseen. A covering run that
      - medium
      - 0.5% for the slice and 2.5% for the top, with several feed points on M9 across each bump, at most 50 um apart
        on each rail.
-     - power and IR checks at both levels, IR-sum script (planned)
+     - power and IR checks at both levels (slice 0.25%), IR-sum script (make check-levels, waits for the top)
    * - Case 1
      - In the allocator's cycle model, 8-entry buffers with a one-pass round-robin match reach 7,784 to 7,798 tasks
        per 1,000 cycles on the sustained workload with 64 updates per 1,000 cycles, against 7,822 needed. A maximum
@@ -125,7 +126,8 @@ target is at risk or a fault could pass verification unseen. A covering run that
      - The slice input register holds its task while the FIFO is full and counts as one more entry, and the
        allocator's counter starts at ``INGRESS_FIFO_DEPTH`` + 1. All accepted depths d from 4 to 12 then meet
        d + 1 >= 5.
-     - allocator cycle model, workload run at depths 4 and 12 (planned)
+     - allocator cycle model, workload run at depths 4 and 12 (make bench-depth). The loop no longer limits depth
+       4, but a 4-entry FIFO is too shallow for the allocator's bursts and misses the rate, so depth 12 was chosen
    * - Case 5
      - A hash mask written during traffic moves a region to another slice while its tasks and updates are in flight.
        A task can then be looked up in a slice that has not seen the region's updates, and entries installed under the
