@@ -188,6 +188,11 @@ FORCE:
 ci:
 	bash scripts/ci.sh
 
+# every level from a clean build to GDS, then the sign-off command and the project's own checks
+.PHONY: signoff
+signoff:
+	bash scripts/signoff_all.sh
+
 include tb/sim_checks.mk
 include tools/pnr.mk
 include tools/pnr_top.mk

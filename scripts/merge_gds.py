@@ -13,6 +13,8 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology file of the platform")
     parser.add_argument("--lef", action="append", required=True, help="technology LEF first, then cell and macro LEFs")
     parser.add_argument("--gds", action="append", required=True, help="cell layouts")
+    parser.add_argument("--block-gds", action="append", default=[],
+                        help="layouts of hardened blocks, whose copies of the kit cells replace those already read")
     parser.add_argument("--allow-empty", default="", help="regular expression for cells that may have no layout")
     parser.add_argument("--top", required=True)
     parser.add_argument("def_file")
@@ -38,6 +40,13 @@ def main():
     cell_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.AddToCell
     for path in args.gds:
         layout.read(path, cell_options)
+
+    # A block's GDS carries its own copy of every kit cell that it places. Adding
+    # it to the cells already read would draw each of their shapes twice.
+    block_options = db.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    for path in args.block_gds:
+        layout.read(path, block_options)
 
     # library cells that the design does not place
     for cell in list(layout.top_cells()):

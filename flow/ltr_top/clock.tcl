@@ -1,0 +1,86 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+open_corners 6_detail_place {slow fast} 0
+set block [ord::get_db_block]
+
+# Synthesis drove the scan outputs low through a tie and buffers, which the chain stitch leaves without loads.
+# Their nets still carry the port names, and a netlist reader joins them to the ports again.
+set unloaded {}
+foreach inst [$block getInsts] {
+  if {![string match {BUF*} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+    lappend unloaded $inst
+  }
+}
+set tie_nets {}
+foreach inst $unloaded {
+  set output [[$inst findITerm Y] getNet]
+  lappend tie_nets [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+set removed [llength $unloaded]
+foreach net [lsort -unique $tie_nets] {
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 0} {
+    set tie [[lindex $iterms 0] getInst]
+    if {[string match TIE* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+    }
+  }
+}
+puts "unloaded buffers removed: $removed"
+
+# The scan enable tree gives its buffers and nets the same names, which netlist readers refuse.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
+# port buffers
+# The dispatch and credit nets ran as plain wires through placement. Each port
+# now gets a buffer of its own, which puts a short repeater under the slice.
+set straight_nets [port_to_block_nets $slice_master]
+unset_dont_touch [get_nets $straight_nets]
+buffer_ports -inputs -outputs
+detailed_placement
+
+# clock gates stay as synthesized
+set_dont_touch [get_cells -hierarchical *u_icg]
+
+# The slice views carry their own insertion delay (max_clock_tree_path), so the
+# tree reaches each slice pin that much ahead of the top registers.
+set clock_tree_options {}
+set hook [file join $flow_dir .. tools hooks clock_tree.tcl]
+if {[file exists $hook]} {
+  source $hook
+}
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -apply_ndr none {*}$clock_tree_options
+detailed_placement
+
+set ::clock_tree_built 1
+load_constraints
+report_corner_timing 7_clock_tree placement
+
+# setup at the slow corner, hold at the fast one
+set setup_margin 30
+set hold_margin 15
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $report_dir/7_clock.placement.rpt
+check_macros
+check_supplies 7_clock
+require_constrained_ports 7_clock
+report_corner_timing 7_clock placement
+save_stage 7_clock
