@@ -47,6 +47,7 @@ $(TOP_PNR)/$(1).odb: $(TOP_PNR)/$(1).sha256
 endef
 
 $(eval $(call top_stage,1_floorplan,floorplan,$(TOP_SYNTH)/synth.v))
+$(TOP_PNR)/1_floorplan.sha256: $(SLICE_VIEWS)/ltr_slice.lef $(SLICE_VIEWS)/ltr_slice_slow.lib
 $(eval $(call top_stage,2_pdn,pdn,$(TOP_PNR)/1_floorplan.odb))
 $(eval $(call top_stage,3_scan_swap,scan_swap,$(TOP_PNR)/2_pdn.odb))
 $(eval $(call top_stage,4_global_place,global_place,$(TOP_PNR)/3_scan_swap.odb))
@@ -89,7 +90,7 @@ gds-top: $(TOP_PNR)/final.gds $(TOP_PNR)/top.png
 $(TOP_PNR)/final.gds: $(TOP_PNR)/final.def $(SLICE_PNR)/final.gds $(SLICE_VIEWS)/ltr_slice.lef scripts/merge_gds.py
 	python3 scripts/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(abspath $(SLICE_VIEWS)/ltr_slice.lef)) \
-	  $(addprefix --gds ,$(CELL_GDS) $(SLICE_PNR)/final.gds) --allow-empty 'fakeram.*' --top ltr_top $< $@
+	  $(addprefix --gds ,$(CELL_GDS)) --block-gds $(SLICE_PNR)/final.gds --allow-empty 'fakeram.*' --top ltr_top $< $@
 
 $(TOP_PNR)/top.png: $(TOP_PNR)/final.odb flow/ltr_top/picture.tcl
 	@echo "picture of $(TOP_PNR)/final.def"
