@@ -47,7 +47,9 @@ Reset of the core domain alone
   reload to their initial count, so the engines' receive buffers and credit logic must be reset by the same
   ``core_rst_n``, with both ends starting empty. A register access that is pending on the ring side when the core
   reset arrives is answered with the status ``error``, and a request that arrives while the core domain is in reset
-  is answered with ``retry``.
+  is answered with ``retry``. The ring side sees the core reset through a two-stage synchronizer, so a request that
+  arrives up to three ``ring_clk`` cycles after ``core_rst_n`` falls can be taken and then answered with ``error``,
+  and ``retry`` can still be answered up to three ``ring_clk`` cycles after ``core_rst_n`` rises.
 
 Reset of the ring domain alone
   The ring node drops any flit that it holds and outputs no flit while in reset. ``ring_out_valid`` is low. The
@@ -295,7 +297,9 @@ The ring has no flow control. Every flit that arrives is passed on, answered or 
 A request with ``hops`` at 0 is for this router. It is taken off the ring, and its response is sent later with the
 same tag and address, with ``hops`` at 0. A request with ``hops`` above 0 is passed on with ``hops`` one lower.
 Responses and flits of kind 3 are passed on unchanged. A flit that is passed on leaves one ``ring_clk`` cycle after it
-arrives. A response leaves in the first cycle in which no flit is being passed on.
+arrives. A response leaves in the first cycle in which no flit is being passed on. Outside a ring reset,
+``ring_out_flit`` holds the last flit sent while ``ring_out_valid`` is low. From the start of a ring reset until the
+first flit after it, its value is undefined.
 
 The router holds one access at a time. A request that arrives while an access is pending is answered with ``retry``,
 and so is a request that arrives while the core domain is in reset. A request to an address that holds no register is
@@ -420,7 +424,10 @@ at 0xFFFF. A write of any value clears a counter. An event in the cycle of the c
 A register write during traffic takes effect from the cycle after the core side performs it. A threshold lowered below
 the present occupancy stops new tasks to that queue and drops none.
 
-A directory word counts each error once per read, so one damaged set can count once per lookup.
+A directory word counts each error once per read, so one damaged set can count once per lookup. A read of
+``UPDATE_DROPPED`` counts every drop of an update accepted at ``mig_update`` at least 48 ``core_clk`` cycles before
+the read request arrives at the router. A drop accepted later may or may not be counted yet, because it keeps its
+place behind the slice's waiting updates.
 
 ``INJECT`` flips stored bits on the next write to one memory:
 

@@ -88,6 +88,8 @@ package ltr_ref_model;
     int          queue_corrected [8];
     int          queue_uncorrectable [8];
     int          update_dropped [8];
+    longint      drop_cycles [8][$];
+    longint      read_sent_cycle;
     int          credit_overflow [8];
     int          occupancy_expected [8][4];
     bit          status_stable;
@@ -138,6 +140,7 @@ package ltr_ref_model;
       queue_corrected[s] = 0;
       queue_uncorrectable[s] = 0;
       update_dropped[s] = 0;
+      drop_cycles[s].delete();
       credit_overflow[s] = 0;
     endfunction
 
@@ -222,6 +225,7 @@ package ltr_ref_model;
       updates_accepted++;
       if (engine[4:2] != slice[2:0]) begin
         update_dropped[slice]++;
+        drop_cycles[slice].push_back(cycle);
         updates_dropped++;
         return;
       end
@@ -486,7 +490,10 @@ package ltr_ref_model;
         end
         6: queue_corrected[s] = 0;
         7: queue_uncorrectable[s] = 0;
-        8: update_dropped[s] = 0;
+        8: begin
+          update_dropped[s] = 0;
+          drop_cycles[s].delete();
+        end
         9: credit_overflow[s] = 0;
         10: inject[s] = data[17:0];
         default: ;
@@ -531,7 +538,7 @@ package ltr_ref_model;
         5: return check_counter("DIR_UNCORRECTABLE", s, data, dir_uncorrectable_low[s], dir_uncorrectable_high[s]);
         6: return check_counter("QUEUE_CORRECTED", s, data, queue_corrected[s], queue_corrected[s]);
         7: return check_counter("QUEUE_UNCORRECTABLE", s, data, queue_uncorrectable[s], queue_uncorrectable[s]);
-        8: return check_counter("UPDATE_DROPPED", s, data, update_dropped[s], update_dropped[s]);
+        8: return check_counter("UPDATE_DROPPED", s, data, update_dropped[s] - recent_drops(s), update_dropped[s]);
         9: return check_counter("CREDIT_OVERFLOW", s, data, credit_overflow[s], credit_overflow[s]);
         10: begin
           if (inject[s][17:16] != 2'd0 && inject[s][3:0] >= 4'd2) begin
@@ -556,6 +563,15 @@ package ltr_ref_model;
       if (data !== expected)
         return $sformatf("register %h read %h, expected %h", address, data, expected);
       return "";
+    endfunction
+
+    // a drop accepted within the ordering bound of the read may or may not be counted yet
+    function int recent_drops(int s);
+      int count = 0;
+      foreach (drop_cycles[s][k])
+        if (drop_cycles[s][k] > read_sent_cycle - 48)
+          count++;
+      return count;
     endfunction
 
     // a queue injection is used by the next record written into that queue's memory pair

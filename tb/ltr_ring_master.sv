@@ -46,6 +46,8 @@ module ltr_ring_master (
   outgoing_t   outgoing [$];
   longint      queued = 0;
   longint      sent = 0;
+  logic [63:0] last_out;
+  bit          last_out_known = 0;
 
   initial begin
     in_valid = 1'b0;
@@ -60,9 +62,11 @@ module ltr_ring_master (
     if (!armed) begin
       passing.delete();
       responses.delete();
+      last_out_known = 0;
     end else if (!rst_n) begin
       passing.delete();
       responses.delete();
+      last_out_known = 0;
       if (out_valid === 1'b1 && ring_reset_edges > 1)
         bench_fail("ring_out_valid high during ring reset");
     end else begin
@@ -77,6 +81,11 @@ module ltr_ring_master (
           responses.push_back('{out_flit, ring_cycle});
         else
           bench_fail($sformatf("unexpected ring flit %h", out_flit));
+        last_out = out_flit;
+        last_out_known = 1;
+      end else if (last_out_known && out_flit !== last_out) begin
+        bench_fail($sformatf("ring_out_flit changed from %h to %h while ring_out_valid was low", last_out, out_flit));
+        last_out = out_flit;
       end
       if (responses.size() > 0 && ring_cycle - responses[0].arrival > 6) begin
         bench_fail($sformatf("response %h arrived with no access waiting for it", responses[0].flit));

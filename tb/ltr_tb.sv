@@ -234,6 +234,7 @@ module ltr_tb;
   bit           update_busy = 0;
   int unsigned  update_gap_percent = 0;
   longint       last_task_accept [8];
+  longint       port_accepted [8];
   longint       last_update_accept = -1;
   longint       update_stalls = 0;
   longint       delivered [32];
@@ -257,6 +258,7 @@ module ltr_tb;
       ingress_busy[i] = 0;
       gap_percent[i] = 0;
       last_task_accept[i] = -1;
+      port_accepted[i] = 0;
     end
     for (int e = 0; e < 32; e++) begin
       engine_release[e] = 100;
@@ -309,6 +311,7 @@ module ltr_tb;
         else if (armed && !grace && !random_inputs)
           model.task_accepted(i, ing_task[i], cycle);
         last_task_accept[i] = cycle;
+        port_accepted[i]++;
         ingress_busy[i] = 0;
       end
     end
@@ -553,6 +556,7 @@ module ltr_tb;
     logic [15:0] address = {8'(unit), 8'(offset)};
     logic [1:0]  status;
     string       message;
+    model.read_sent_cycle = cycle;
     u_ring.access(0, address, 32'd0, status, data);
     if (status != model.register_status(address))
       bench_fail($sformatf("read of %h answered status %0d, expected %0d", address, status,
@@ -834,7 +838,7 @@ module ltr_tb;
     if (max_latency > 13)
       bench_fail($sformatf("idle latency %0d cycles is above the bound of 13", max_latency));
     if (max_latency != 10 || min_latency != 10)
-      $display("note: idle latency %0d to %0d cycles, specified as 10", min_latency, max_latency);
+      bench_fail($sformatf("idle latency %0d to %0d cycles, specified as 10", min_latency, max_latency));
     checked = (model.tasks_delivered == 32);
   endtask
 
@@ -861,16 +865,11 @@ module ltr_tb;
     checked = (model.outstanding_count() == 0 && model.tasks_delivered > 2000);
   endtask
 
-  // thresholds at 1 with credits withheld and updates, then a hot engine with credit pauses
+  // thresholds at 1 with credits withheld and updates, then hot engines with credit pauses
   task automatic test_stall(output bit checked);
-    int hot = 4 * 3 + 2;
-    longint hot_start;
-    longint hot_delivered;
-    longint hot_accepted;
     longint resume_worst = 0;
-    longint resume_events = 0;
-    longint hot_backlog = 0;
-    bit     hot_on;
+    longint fewest_checks = 1000;
+    longint lowest_rate = 1000;
     power_up();
     preinstall(3);
     wait_updates();
@@ -906,46 +905,77 @@ module ltr_tb;
         register_write(1 + s, j, 32'd256);
     random_slices = 8'hFF;
 
-    // hot engine: one task per cycle, credits paused for two cycles in every twenty
-    hot_on = 1;
-    hot_start = cycle;
-    hot_delivered = delivered[hot];
-    hot_accepted = model.tasks_accepted;
+    // every engine hot in turn, four at a time in different slices
+    for (int round = 0; round < 8; round++)
+      hot_engines(round, resume_worst, fewest_checks, lowest_rate);
+    figure("hot_engine_tasks_per_kcycle", lowest_rate);
+    figure("hot_engine_resume_cycles", resume_worst);
+    figure("hot_engine_credit_checks", fewest_checks);
+    checked = (model.outstanding_count() == 0 && fewest_checks > 100);
+  endtask
+
+  // Ports 2k and 2k + 1 offer a task every cycle to engine k of the round, whose credits pause for two cycles in
+  // every twenty. While its queue is backed up, the engine must get a task within two cycles of a credit.
+  task automatic hot_engines(int round, inout longint resume_worst, inout longint fewest_checks,
+                             inout longint lowest_rate);
+    bit     hot_on = 1;
+    longint start = cycle;
+    int     engine [4];
+    longint first_delivered [4];
+    longint first_accepted [4];
+    longint checks [4];
+    longint rate;
+    for (int k = 0; k < 4; k++) begin
+      engine[k] = 4 * (2 * k + round % 2) + round / 2;
+      first_delivered[k] = delivered[engine[k]];
+      first_accepted[k] = port_accepted[2 * k] + port_accepted[2 * k + 1];
+      checks[k] = 0;
+    end
+
     fork
       begin
         while (hot_on) begin
-          for (int i = 0; i < 2; i++)
+          for (int i = 0; i < 8; i++)
             if (ingress_queue[i].size() < 3)
-              offer(i, region_for(3, 2));
+              offer(i, region_for(engine[i / 2] / 4, engine[i / 2] % 4));
           @(posedge core_clk);
         end
       end
       begin
         while (hot_on) begin
-          wait_cycles(18);
-          engine_hold[hot] = 1'b1;
-          wait_cycles(2);
-          engine_hold[hot] = 1'b0;
+          @(posedge core_clk);
+          for (int k = 0; k < 4; k++)
+            engine_hold[engine[k]] = ((cycle + 5 * k) % 20 >= 18);
         end
       end
       begin
-        longint credit_edge = -1;
+        longint credit_edge [4];
+        longint backlog [4];
+        int     e;
+        for (int k = 0; k < 4; k++) begin
+          credit_edge[k] = -1;
+          backlog[k] = 0;
+        end
         while (hot_on) begin
           @(posedge core_clk);
           #0.01;
-          if (credit_edge >= 0 && disp_valid[hot]) begin
-            if (cycle - credit_edge > resume_worst)
-              resume_worst = cycle - credit_edge;
-            credit_edge = -1;
-            resume_events++;
-          end else if (credit_edge >= 0 && cycle - credit_edge > 2) begin
-            bench_fail($sformatf("engine %0d got no task %0d cycles after a credit with %0d tasks waiting", hot,
-                                 cycle - credit_edge, hot_backlog));
-            credit_edge = -1;
+          for (int k = 0; k < 4; k++) begin
+            e = engine[k];
+            if (credit_edge[k] >= 0 && disp_valid[e]) begin
+              if (cycle - credit_edge[k] > resume_worst)
+                resume_worst = cycle - credit_edge[k];
+              credit_edge[k] = -1;
+              checks[k]++;
+            end else if (credit_edge[k] >= 0 && cycle - credit_edge[k] > 2) begin
+              bench_fail($sformatf("engine %0d got no task %0d cycles after a credit with %0d tasks waiting", e,
+                                   cycle - credit_edge[k], backlog[k]));
+              credit_edge[k] = -1;
+            end
+            backlog[k] = (port_accepted[2 * k] + port_accepted[2 * k + 1] - first_accepted[k]) -
+                         (delivered[e] - first_delivered[k]);
+            if (disp_credit[e] && credit_edge[k] < 0 && !disp_valid[e] && backlog[k] > 40)
+              credit_edge[k] = cycle;
           end
-          hot_backlog = (model.tasks_accepted - hot_accepted) - (delivered[hot] - hot_delivered);
-          if (disp_credit[hot] && credit_edge < 0 && !disp_valid[hot] && hot_backlog > 40)
-            credit_edge = cycle;
         end
       end
       begin
@@ -953,11 +983,15 @@ module ltr_tb;
         hot_on = 0;
       end
     join
-    figure("hot_engine_tasks_per_kcycle", (delivered[hot] - hot_delivered) * 1000 / (cycle - hot_start));
-    figure("hot_engine_resume_cycles", resume_worst);
-    figure("hot_engine_credit_checks", resume_events);
+
+    for (int k = 0; k < 4; k++) begin
+      rate = (delivered[engine[k]] - first_delivered[k]) * 1000 / (cycle - start);
+      if (rate < lowest_rate)
+        lowest_rate = rate;
+      if (checks[k] < fewest_checks)
+        fewest_checks = checks[k];
+    end
     drain();
-    checked = (model.outstanding_count() == 0 && resume_events > 100);
   endtask
 
   // updates: one busy set, dropped updates, and the order between updates and tasks
@@ -1041,29 +1075,154 @@ module ltr_tb;
     checked = (model.outstanding_count() == 0 && late < 4);
   endtask
 
-  // 1,024 regions in one slice under the reset masks, then a hit on every one
-  task automatic test_capacity(output bit checked);
-    logic [27:0] regions [$];
-    logic [27:0] region;
-    int slice = 5;
-    longint hits_before;
-    power_up();
-    for (int index = 0; index < 256; index++)
-      for (int way = 0; way < 4; way++) begin
-        region = region_in_set(slice, index);
-        region[27:16] = 12'(way * 1024 + index);
-        regions.push_back(region);
-        update_queue.push_back(make_update(0, 4 * slice + (region[4:3] + 1 + $urandom_range(2)) % 4, region));
-      end
+  // a region of the slice and set with tag bits 19:3 given, under the reset masks
+  function automatic logic [27:0] region_with_tag(int slice, int index, logic [16:0] high);
+    logic [19:0] tag = {high, 3'(index) ^ 3'(slice)};
+    return {tag, 8'(index) ^ tag[7:0]};
+  endfunction
+
+  // tag bits for the four ways of a set, all different
+  function automatic void draw_tags(output logic [16:0] high [4]);
+    bit distinct;
+    do begin
+      for (int way = 0; way < 4; way++)
+        high[way] = 17'($urandom);
+      distinct = 1;
+      for (int a = 0; a < 4; a++)
+        for (int b = a + 1; b < 4; b++)
+          if (high[a] == high[b])
+            distinct = 0;
+    end while (!distinct);
+  endfunction
+
+  // two more tags for a full set, different from its ways and from each other
+  function automatic void draw_fresh_tags(logic [27:0] present [4], int slice, int index,
+                                          output logic [16:0] high [2]);
+    bit distinct;
+    do begin
+      high[0] = 17'($urandom);
+      high[1] = 17'($urandom);
+      distinct = (high[0] != high[1]);
+      for (int way = 0; way < 4; way++)
+        for (int n = 0; n < 2; n++)
+          if (region_with_tag(slice, index, high[n]) == present[way])
+            distinct = 0;
+    end while (!distinct);
+  endfunction
+
+  function automatic int other_owner(logic [27:0] region, int step);
+    return (int'(region[4:3]) + step) % 4;
+  endfunction
+
+  // an owner other than the home engine and the present owner
+  function automatic int another_owner(logic [27:0] region);
+    int home = region[4:3];
+    int owner = model.engine_now(region) % 4;
+    int pick;
+    do
+      pick = $urandom_range(3);
+    while (pick == home || pick == owner);
+    return pick;
+  endfunction
+
+  // queue the slices' updates in turn, so that no slice holds up the port
+  function automatic void queue_interleaved(inout logic [63:0] batch [8][$]);
+    bit more = 1;
+    while (more) begin
+      more = 0;
+      for (int slice = 0; slice < 8; slice++)
+        if (batch[slice].size() > 0) begin
+          update_queue.push_back(batch[slice].pop_front());
+          more = 1;
+        end
+    end
+  endfunction
+
+  task automatic probe_regions(logic [27:0] regions [$], output longint hits);
+    longint hits_before = model.hits_delivered;
     wait_updates();
     wait_cycles(60);
-    hits_before = model.hits_delivered;
     for (int n = 0; n < regions.size(); n++)
       offer(n % 8, regions[n]);
     drain(8000);
-    figure("capacity_hits", model.hits_delivered - hits_before);
-    if (model.hits_delivered - hits_before != 1024)
-      bench_fail($sformatf("%0d of 1024 installed regions hit", model.hits_delivered - hits_before));
+    hits = model.hits_delivered - hits_before;
+  endtask
+
+  // every set of every slice filled under the reset masks, then removes, owner changes and replacements.
+  // Sets 2m and 2m + 1 of a slice take complementary tags, so every tag bit of every way is written both ways.
+  task automatic test_capacity(output bit checked);
+    logic [27:0] ways [8][256][4];
+    logic [27:0] probes [$];
+    logic [16:0] high [8][4];
+    logic [16:0] fresh [8][2];
+    logic [63:0] batch [8][$];
+    logic [27:0] region;
+    int          gone;
+    int          changed;
+    longint      hits;
+    power_up();
+
+    for (int index = 0; index < 256; index++)
+      for (int slice = 0; slice < 8; slice++) begin
+        if (index % 2 == 0)
+          draw_tags(high[slice]);
+        else
+          for (int way = 0; way < 4; way++)
+            high[slice][way] = ~high[slice][way];
+        for (int way = 0; way < 4; way++) begin
+          region = region_with_tag(slice, index, high[slice][way]);
+          ways[slice][index][way] = region;
+          batch[slice].push_back(make_update(0, 4 * slice + other_owner(region, 1 + (index + way) % 3), region));
+        end
+      end
+    queue_interleaved(batch);
+    for (int index = 0; index < 256; index++)
+      for (int way = 0; way < 4; way++)
+        for (int slice = 0; slice < 8; slice++)
+          probes.push_back(ways[slice][index][way]);
+    probe_regions(probes, hits);
+    figure("capacity_hits", hits);
+    if (hits != 8192)
+      bench_fail($sformatf("%0d of 8192 installed regions hit", hits));
+
+    // in a full set, remove one way and give the next another owner
+    for (int index = 0; index < 256; index++)
+      for (int slice = 0; slice < 8; slice++) begin
+        gone = (index / 2) % 4;
+        changed = (gone + 1) % 4;
+        region = ways[slice][index][gone];
+        batch[slice].push_back(make_update(1, 4 * slice + $urandom_range(3), region));
+        region = ways[slice][index][changed];
+        batch[slice].push_back(make_update(0, 4 * slice + another_owner(region), region));
+      end
+    queue_interleaved(batch);
+    probe_regions(probes, hits);
+    figure("capacity_hits_after_remove", hits);
+    if (hits != 6144)
+      bench_fail($sformatf("%0d of 6144 remaining regions hit after the removes", hits));
+
+    // refill the free way, then replace the victim of the full set
+    probes.delete();
+    for (int index = 0; index < 256; index++)
+      for (int slice = 0; slice < 8; slice++) begin
+        if (index % 2 == 0)
+          draw_fresh_tags(ways[slice][index], slice, index, fresh[slice]);
+        else
+          for (int n = 0; n < 2; n++)
+            fresh[slice][n] = ~fresh[slice][n];
+        for (int n = 0; n < 2; n++) begin
+          region = region_with_tag(slice, index, fresh[slice][n]);
+          batch[slice].push_back(make_update(0, 4 * slice + other_owner(region, 1 + n), region));
+          probes.push_back(region);
+        end
+        for (int way = 0; way < 4; way++)
+          probes.push_back(ways[slice][index][way]);
+      end
+    queue_interleaved(batch);
+    probe_regions(probes, hits);
+    figure("capacity_hits_after_replace", hits);
+    if (hits != 8192)
+      bench_fail($sformatf("%0d of 8192 present regions hit after the replacements", hits));
     checked = (model.outstanding_count() == 0);
   endtask
 
@@ -1151,33 +1310,35 @@ module ltr_tb;
         read_counters(10);
     end
 
-    // two flipped bits in a directory word: its ways stop hitting
-    for (int s = 0; s < 8; s++)
-      register_write(1 + s, 10, inject_value(s % 2, 3 + 5 * s, 60 - s, 2));
-    for (int s = 0; s < 8; s++) begin
-      logic [27:0] region = ecc_regions[s][0];
-      update_queue.push_back(make_update(0, 4 * s + (region[4:3] + 2) % 4, region));
-    end
-    wait_updates();
-    wait_cycles(60);
-    probe_sets(1);
-    drain();
-    read_counters(5);
-    read_counters(4);
-
-    // an update to a damaged set clears the damaged word's ways before it applies
-    for (int s = 0; s < 8; s++) begin
-      for (int n = 0; n < 3; n++) begin
-        logic [27:0] region = region_in_set(s, 40 + 7 * s);
-        ecc_regions[s].push_back(region);
-        update_queue.push_back(make_update(0, 4 * s + (region[4:3] + 1) % 4, region));
+    // two flipped bits in each directory word in turn: its ways stop hitting
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < 8; s++)
+        register_write(1 + s, 10, inject_value((s + round) % 2, 3 + 5 * s + round, 60 - s, 2));
+      for (int s = 0; s < 8; s++) begin
+        logic [27:0] region = ecc_regions[s][0];
+        update_queue.push_back(make_update(0, 4 * s + (region[4:3] + 2 + round) % 4, region));
       end
+      wait_updates();
+      wait_cycles(60);
+      probe_sets(1);
+      drain();
+      read_counters(5);
+      read_counters(4);
+
+      // an update to a damaged set clears the damaged word's ways before it applies
+      for (int s = 0; s < 8; s++) begin
+        for (int n = 0; n < 3; n++) begin
+          logic [27:0] region = region_in_set(s, 40 + 7 * s);
+          ecc_regions[s].push_back(region);
+          update_queue.push_back(make_update(0, 4 * s + (region[4:3] + 1) % 4, region));
+        end
+      end
+      wait_updates();
+      wait_cycles(60);
+      probe_sets(1);
+      drain();
+      read_counters(5);
     end
-    wait_updates();
-    wait_cycles(60);
-    probe_sets(1);
-    drain();
-    read_counters(5);
 
     // equal bits with a count of two flip nothing
     register_write(1, 10, inject_value(0, 9, 9, 2));
@@ -1263,13 +1424,17 @@ module ltr_tb;
     register_write(9, 1, 32'h1234);
     register_write(0, 8'h20, 32'h1);
 
-    // thresholds, stored and clamped
-    register_write(2, 0, 32'd0);
-    register_write(2, 1, 32'd300);
-    register_write(2, 2, 32'd17);
-    register_write(2, 3, 32'd256);
-    for (int offset = 0; offset < 4; offset++)
-      register_check(2, offset);
+    // thresholds of every slice, stored and clamped
+    for (int s = 0; s < 8; s++) begin
+      register_write(1 + s, s % 4, 32'd0);
+      register_write(1 + s, (s + 1) % 4, 32'd300);
+      register_write(1 + s, (s + 2) % 4, 32'd17 + s);
+      register_write(1 + s, (s + 3) % 4, 32'd256);
+      for (int offset = 0; offset < 4; offset++)
+        register_check(1 + s, offset);
+      register_write(1 + s, s % 4, 32'd256);
+      register_write(1 + s, (s + 2) % 4, 32'd256);
+    end
     register_write(0, 0, 32'h0);
     register_check(0, 0);
 
@@ -1464,7 +1629,86 @@ module ltr_tb;
     check_after_reset();
     random_on = 0;
     drain();
+
+    core_reset_answers();
+    for (int slice = 0; slice < 8; slice++)
+      for (int phase = 0; phase < 4; phase++)
+        reset_with_updates_queued(slice, phase);
     checked = (model.outstanding_count() == 0 && model.tasks_delivered > 500);
+  endtask
+
+  // the two answers that only the core reset gives
+  task automatic core_reset_answers();
+    bit          got;
+    logic [1:0]  status;
+    logic [31:0] data;
+    longint      sent_before;
+
+    // a request that arrives 40 to 50 ns into a 100 ns core reset is answered retry
+    #(period_ns / 3.0);
+    fork
+      pulse_resets(1, 0, 100.0);
+      begin
+        #30.0;
+        u_ring.attempt(0, 16'h0000, 32'd0, 40, got, status, data);
+      end
+    join
+    if (!got || status != 2'd1)
+      bench_fail($sformatf("request during a core reset answered %0d/%0d, expected retry", got, status));
+    wait_ready();
+    check_after_reset();
+
+    // a write taken by the ring node just before the core reset falls ends with error
+    sent_before = u_ring.sent;
+    fork
+      u_ring.attempt(1, 16'h0200, 32'd77, 40, got, status, data);
+      begin
+        wait (u_ring.sent > sent_before);
+        @(posedge ring_clk);
+        @(posedge core_clk);
+        #(period_ns / 3.0);
+        pulse_resets(1, 0, reset_ns);
+      end
+    join
+    if (!got || status != 2'd2)
+      bench_fail($sformatf("access pending at a core reset answered %0d/%0d, expected error", got, status));
+    wait_ready();
+    register_check(2, 0);
+  endtask
+
+  // A core reset while a stream of updates keeps the slice's migration queue busy: no queued update survives
+  // it. The port takes an update every four cycles in that stream, and the reset falls in each of those cycles.
+  task automatic reset_with_updates_queued(int slice, int phase);
+    logic [27:0] regions [$];
+    logic [27:0] region;
+    longint      stalls_before = update_stalls;
+    int          waited = 0;
+    for (int n = 0; n < 12; n++) begin
+      region = region_for(slice, n % 4);
+      regions.push_back(region);
+      update_queue.push_back(make_update(0, 4 * slice + (n + 1) % 4, region));
+    end
+    while (update_stalls < stalls_before + 4 && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (update_stalls < stalls_before + 4)
+      bench_fail($sformatf("the migration port did not push back before the reset of slice %0d", slice));
+    while (mig_ready !== 1'b1 && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    wait_cycles(phase);
+
+    #(period_ns * (1 + $urandom_range(98)) / 100.0);
+    pulse_resets(1, 0, reset_ns);
+    update_queue.delete();
+    wait_ready();
+    wait_updates();
+    wait_cycles(60);
+    foreach (regions[k])
+      offer(k % 8, regions[k]);
+    drain();
   endtask
 
   task automatic test_reset_ring(output bit checked);
