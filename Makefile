@@ -188,6 +188,13 @@ FORCE:
 ci:
 	bash scripts/ci.sh
 
+# small copies of the layout pictures for the README, which are committed
+.PHONY: pictures
+pictures: build/pnr/ltr_top/top.png build/pnr/ltr_slice/slice.png
+	mkdir -p doc/images
+	convert build/pnr/ltr_top/top.png -resize 900x -colors 64 PNG8:doc/images/top.png
+	convert build/pnr/ltr_slice/slice.png -resize x600 -colors 64 PNG8:doc/images/slice.png
+
 # every level from a clean build to GDS, then the sign-off command and the project's own checks
 .PHONY: signoff
 signoff:

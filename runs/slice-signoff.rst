@@ -51,3 +51,8 @@ cells. The kit ships no layout for the SRAM macro, so the macros are empty cells
 as their LEF pins. The sign-off figure ``utilisation_pct`` reads 229% because its core area counts only the rows
 between the macro columns. The project's own figure, standard-cell area over the core outside the macros, is in the
 targets check.
+
+.. image:: ../doc/images/slice.png
+   :alt: routed slice, macros in two columns on the west and east edges, logic in the channel between them
+
+The routed slice of slice-run5, drawn by OpenROAD in ``make views-slice`` and reduced by ``make pictures``.

@@ -33,8 +33,8 @@ signoff_partial() {
 }
 
 step lock signoff lock
-step function-slice signoff_partial signoff/ltr_slice.toml build/signoff/ci-function-slice --only lock,design,bench
-step function-top signoff_partial signoff/ltr_top.toml build/signoff/ci-function-top --only lock,design,bench
+step function-slice signoff_partial signoff/ltr_slice.toml build/signoff/ci-function-slice --only lock,design,bench,coverage,mutants -j 8
+step function-top signoff_partial signoff/ltr_top.toml build/signoff/ci-function-top --only lock,design,bench,coverage,mutants -j 8
 step shape-cases make check-shape-cases
 step synth-slice make synth-slice
 step synth-top make synth-top
