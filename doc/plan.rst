@@ -370,19 +370,33 @@ flavour.
      - Measured
    * - slice cells
      - 27,000
-     - not measured yet
+     - 17,106 at the first synthesis with depth 12 (15,365 at 4, 16,235 at 8); 16,301 in the signed-off netlist and
+       25,707 placed, hold buffers included (slice-run5)
    * - top cells
      - 16,000 plus the ingress buffers
-     - not measured yet
+     - 43,446 at the first synthesis with the slices as black boxes, 44,063 with the final allocator, 17,626 of them
+       registers
    * - slice core
      - 62 x 214 um
-     - not measured yet
+     - die 61.18 x 214.38 um, core 58.97 x 211.68 um
    * - top die
      - 673 x 264 um
-     - not measured yet
+     - 672.84 x 265.68 um, 2.53:1
    * - ``INGRESS_FIFO_DEPTH`` for sign-off
      - 8
-     - not chosen yet
+     - 12
+
+The slice is below its estimate because each FIFO entry costs only about 217 cells and the queues sit in the macros,
+so no accepted depth reaches 27,000. Depth 12 is the nearest and was chosen. The slice was neither padded nor cut.
+The top is above its estimate by the 12-entry ingress buffers (about 11,200 flip-flops) and their skids, which
+the sustained rate needs (section Top units). The specification's planned sizes of 54,000 cells for the slice and
+32,000 for the top are twice the estimates of the statement of work.
+
+At the first synthesis the slice's standard cells took 2,634 um2, and the scan flops were expected to add 313.5 um2.
+At 54% of the core area outside the ten macros (7,022 um2), that gives a core of 58.97 x 211.68 um and a die of
+61.18 x 214.38 um, 13,116 um2. Routed, the standard cells take 3,901 um2, about 5,600 of them hold buffers, which
+is 68% of the area outside the macros. The top's die of 672.84 x 265.68 um, 178,760 um2, rests on the slice's die
+and on 8,275 um2 of top cells at synthesis plus 1,285 um2 of scan growth, which fill 39% of the central region.
 
 The project's scripts measure utilization, the outline ratio, the SLVT share, the summed IR drop of both levels,
 and skew and insertion delay across the levels.
@@ -425,7 +439,8 @@ under 40 s in Verilator.
      - back-to-back updates to one slice while its read-modify-writes are busy
      - ``FIGURE migration_port_stall_cycles``
    * - capacity
-     - 1,024 regions installed in one slice under the reset masks, then a hit on each
+     - every set of every slice filled (8,192 regions, complementary tags in neighbouring sets), a hit on each, then a
+       remove, an owner change and a victim replacement in each set
      - ``FIGURE capacity_hits``
    * - ecc
      - single and double bit flips through ``INJECT`` in each memory, and an update to a damaged set
@@ -450,7 +465,25 @@ simulation passes a pattern through each chain.
 
 The directory is shared state that migrations write while lookups read it, so two Murphi models precede the slice
 RTL. One models the update operations against each directory state, the other the slice's directory pipeline cycle by
-cycle with its stalls and bypasses. ``make model`` runs them outside CI. Their findings are not recorded yet.
+cycle with its stalls and bypasses. ``make model`` runs them outside CI, and ``make model-faults`` shows each one
+failing on a broken copy (the uncorrectable-word rule, the hit search and the skid rule removed).
+
+The update model has one set, five tags, two owners and one waiting update, and it leaves out the migration port's
+skid and credits. The pipeline model has two regions on one set, two engines, a two-entry FIFO, a skid of three
+entries and one update, and it leaves out queues, dispatch, credits and error correction. Its run with the RTL's skid
+of four entries also passes, in 251 s, and is left out of make because it nears the five-minute limit. The models
+fixed these rules, which the RTL follows:
+
+- Each cycle the directory port grants the initialization walk, then an update's write, then an update's read, then
+  a lookup. A lookup is granted only when the skid entries held at the start of the cycle, plus the tasks in the read
+  and decode stages, plus one, fit in the skid. One lookup per cycle therefore needs four skid entries, the result
+  register included.
+- An update reads in cycle c, decodes in c + 1, modifies and encodes in c + 2 and writes in c + 3, without stalling.
+  Lookups granted in c + 1 and c + 2 see the old set, and the first lookup that can see the new set is granted in
+  c + 4.
+- The macro's output is used only in the cycle after a read slot.
+- An update whose engine lies outside the slice is dropped before any directory slot, and keeps its place in the
+  order of updates. When both words of a set are uncorrectable, both are cleared.
 
 Derivations
 -----------
@@ -591,3 +624,10 @@ Feed points
 The feed points on M9 are spread across each bump rather than placed at its centre, to avoid crowding the current into
 a few M9 stripes. They are at most 50 um apart on each rail. A slice is 62 um wide, so at least one feed point of
 each rail lies above each slice.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit efe3d81, after both levels had been placed and the slice had been routed and signed off
+but for one testbench expectation. From then on CI runs coverage and mutants at both levels, and any RTL change needs
+a reason from a report, a review or a failing test.
