@@ -81,9 +81,13 @@ set_max_delay 1111 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # core and ring crossings
-# The clocks are asynchronous, so a crossing is bounded to one core period instead of being timed between edges.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# the two clocks have no fixed phase, so a hold check between them has no meaning
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# In shift both clock pins carry the same 10 ns clock, and chain 5 runs from the ring domain into the core domain
+# through a lockup latch, so the two clocks are timed together there.
+if {!$shift} {
+    # The clocks are asynchronous, so a crossing is bounded to one core period instead of being timed between edges.
+    set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+    set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+    # the two clocks have no fixed phase, so a hold check between them has no meaning
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+}

@@ -194,10 +194,10 @@ sources.VSS = [
 ]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps in scan flops and stitches each chain through the top and one slice, and the RTL ties scan_out low"
+reason = "the layout flow swaps in scan flops and stitches each chain through the top and one slice, and the RTL ties scan_out low and the slices' scan inputs low; with scan_en at 0 a slice ignores its scan inputs"
 
 [[allow]]
 what = "latch"
@@ -230,21 +230,25 @@ reason = "test_mode hands the reset pins straight to the logic, and the tester h
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.request", "u_ring_node.ring_up"]
+modes = ["func"]
 reason = "ring-side request and reset state, level signals of the four-phase handshake"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_bus.acknowledge", "u_reg_bus.core_up"]
+from = ["u_reg_bus.acknowledge", "u_reg_bus.core_down"]
+modes = ["func"]
 reason = "core-side acknowledge and reset state, level signals of the four-phase handshake"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_data"]
+modes = ["func"]
 reason = "the ring side holds the access from before it raises the request until it sees the acknowledge"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_bus.response_status", "u_reg_bus.response_data"]
+modes = ["func"]
 reason = "the core side holds the response while the acknowledge is high"
 
 # The specification gives the scan ports a budget in shift only. In func they still reach the scan flops' test
