@@ -69,8 +69,12 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_fli
 # test ports
 # They take 40% of the core period in func as in shift.
 set budget [expr {$shift ? 4000 : 444}]
-set_input_delay {*}$core_outside -max $budget [get_ports {scan_en test_mode scan_in*}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode scan_in*}]
+set core_scan_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[6] scan_in[7]}]
+set_input_delay {*}$core_outside -max $budget $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+# chain 5 starts on the ring node's registers, so its input counts from the ring clock
+set_input_delay {*}$ring_outside -max $budget [get_ports {scan_in[5]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[5]}]
 set_output_delay {*}$core_outside -max $budget [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
@@ -81,13 +85,11 @@ set_max_delay 1111 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # core and ring crossings
-# In shift both clock pins carry the same 10 ns clock, and chain 5 runs from the ring domain into the core domain
-# through a lockup latch, so the two clocks are timed together there.
-if {!$shift} {
-    # The clocks are asynchronous, so a crossing is bounded to one core period instead of being timed between edges.
-    set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-    set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-    # the two clocks have no fixed phase, so a hold check between them has no meaning
-    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-}
+# The clocks are asynchronous in func. In shift both pins carry one 10 ns clock, but the functional paths between
+# the domains still have no fixed phase there, and the one scan link between them goes through a lockup latch.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# the two clocks have no fixed phase, so a hold check between them has no meaning
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# the same holds from the ring domain into the core domain
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

@@ -230,25 +230,21 @@ reason = "test_mode hands the reset pins straight to the logic, and the tester h
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.request", "u_ring_node.ring_up"]
-modes = ["func"]
 reason = "ring-side request and reset state, level signals of the four-phase handshake"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_bus.acknowledge", "u_reg_bus.core_down"]
-modes = ["func"]
 reason = "core-side acknowledge and reset state, level signals of the four-phase handshake"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_data"]
-modes = ["func"]
 reason = "the ring side holds the access from before it raises the request until it sees the acknowledge"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_bus.response_status", "u_reg_bus.response_data"]
-modes = ["func"]
 reason = "the core side holds the response while the acknowledge is high"
 
 # The specification gives the scan ports a budget in shift only. In func they still reach the scan flops' test
