@@ -119,3 +119,25 @@ build folder of each run is under ``build/`` and is not committed, so the commit
      - 0
      - 25,707 placed cells, 3,901 um2
      - `slice sign-off <slice-signoff.rst>`_
+   * - top-run1
+     - d6cf785
+     - top
+     - whole sign-off
+     - -3.589 (shift), -0.033 (func)
+     -
+     - +0.011
+     - 0
+     - 0
+     - 82,961 placed cells, 13,066 um2
+     - `top sign-off <top-signoff.rst>`_
+   * - flat-1
+     - e811e59
+     - both, flat
+     - flat timing of the routed top with each slice's parasitics
+     - func SS -0.013, FF +0.252
+     -
+     - +0.026 (SS), +0.010 (FF)
+     -
+     -
+     - 55,873 registers
+     - `top sign-off <top-signoff.rst>`_

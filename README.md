@@ -17,8 +17,11 @@ The picture is the routed top that the run top-run1 signs off (flow of commit 94
 ## Status
 
 The design is **not signed off**. The slice's whole sign-off run passes every check but one gate-level run, which
-was a testbench expectation and has been fixed since (slice-run5). The top is routed and its first whole sign-off
-run is in progress. The RTL is frozen at commit efe3d81.
+was a testbench expectation and has been fixed since (slice-run5). The top's first whole sign-off run (top-run1)
+passed 19 checks, DRC, LVS and routing among them, and failed on one scan input's timing, crossing and structure
+entries, the specification's SRAM power at the top, and the same gate-level run; the fixes that followed are in
+[runs/top-signoff.rst](runs/top-signoff.rst), and no whole top run has been made on them yet. The RTL is frozen at
+commit efe3d81.
 
 Closed:
 - full RTL of both levels, a reference model and a twelve-run self-checking testbench that passes in the simulator and
@@ -32,7 +35,11 @@ Closed:
   of the scan-stitched slice with the RTL
 
 Open items are listed with their figures in [signoff/pending](signoff/pending). They include:
-- the top's sign-off, which has not finished a whole run yet
+- the top's sign-off: no whole run on the fixes that followed top-run1; power and IR drop at the top stop on the
+  specification's SRAM power, which names a macro that the top's layout does not hold (it sits in the slices)
+- the crossing check's reading of 264 allocator registers as a reset synchronizer's first stage, not understood yet
+- about 25,000 hold buffers in the top and 5,600 in each slice, from the hold margins; 288,600 placed cells in all
+  against the statement of work's 232,000
 - the sustained workload at `INGRESS_FIFO_DEPTH` = 4: 6,858 tasks per 1,000 cycles (7,002 slots) against 7,950, a
   miss at an accepted depth that the design does not use (it uses 12)
 - a second draw of mutants (`--seed 2`) at the top caught 24 of 30, so the tests still lean on the default draw
@@ -46,8 +53,9 @@ Figures from the runs named in [runs/](runs/README.rst); each row gives its run 
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | slice +0.006 ns | slice-run5, 0e58199 |
-| hold at FF | slack >= 0 | slice +0.011 ns | slice-run5, 0e58199 |
+| core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | slice +0.006 ns; top -0.033 ns on one scan input, else met | slice-run5, 0e58199; top-run1, d6cf785 |
+| hold at FF | slack >= 0 | slice +0.011 ns, top +0.011 ns | slice-run5; top-run1 |
+| flat timing across the levels, func | slack >= 0 | setup -0.013 ns (SS, the same scan input), hold +0.010 ns (FF) | flat-1, e811e59 |
 | scan shift at 100 MHz | slack >= 0 | slice +2.67 ns setup | slice-run5, 0e58199 |
 | idle latency, ingress pin to dispatch pin | at most 13 cycles | 10 cycles | bench, 3d95c37 |
 | sustained slots per 1,000 cycles | at least 7,950 | 7,855 tasks + 2 x 72 updates = 7,999 | bench workload, 3d95c37 |
@@ -55,14 +63,16 @@ Figures from the runs named in [runs/](runs/README.rst); each row gives its run 
 | withdrawn shape `fakeram_256x128` | none | none in any netlist | `make check-shape`, 3d95c37 |
 | macros | 80 `fakeram_256x64` | 10 per slice, 80 | slice-run5 |
 | slice utilization outside the macros | 54% at the start | 53.9% at the floorplan, 68.4% routed | `make check-targets-slice`, 3d95c37 |
-| top outline | about 2.5:1 | 672.84 x 265.68 um, 2.53:1 | place-top-1, efe3d81 |
-| channels between slices | at most 12 um | 11.88 um | place-top-1, efe3d81 |
-| layers | slice M1-M6, top M1-M7, M8-M9 power | slice signals up to M6 | `make check-targets-slice`, 3d95c37 |
-| SLVT share of cells | at most 32% | slice 13.9%, top 2.6% (placed) | check-targets, 3d95c37 |
-| static IR drop | 0.5% slice + 2.5% top, 3% in all | slice 0.25% | slice-run5, 0e58199 |
+| top outline | about 2.5:1 | 665.98 x 265.68 um, 2.51:1 routed | `make check-targets-top` on top-run1's layout |
+| channels between slices | at most 12 um | 11.83 um | `make check-targets-top` on top-run1's layout |
+| layers | slice M1-M6, top M1-M7, M8-M9 power | slice signals up to M6, top up to M7 | check-targets, 3d95c37 |
+| SLVT share of cells | at most 32% | slice 13.9%, top 7.4% | check-targets, 3d95c37 |
+| clock at port registers, skew and latency | the sign-off command's clocks check | port skew: slice 15.2 ps, top 18.2 ps; skew 43.6 and 28.1 ps; latency 314 and 606 ps; flat: 60.6 ps across the levels, the slices' mean 21 ps before the top's | slice-run5; top-run1; flat-1 |
+| static IR drop | 0.5% slice + 2.5% top, 3% in all | slice 0.25%; top not measured (see open items) | slice-run5, 0e58199 |
 | slice cells | estimate 27,000 | 16,301 synthesized, 25,707 placed | slice-run5, 0e58199 |
 | top cells | estimate 16,000 | about 44,000 synthesized | synth-1 |
-| sign-off verdict | SIGNOFF PASS | slice FAIL (gatesim, since fixed in the testbench); top not finished | slice-run5 |
+| sign-off verdict | SIGNOFF PASS | slice FAIL (gatesim, since fixed in the testbench); top FAIL | slice-run5; top-run1 |
+| placed cells, all levels | about 232,000 | 82,961 top + 8 x 25,707 = 288,617, hold buffers included | top-run1, slice-run5 |
 
 
 ## Documents
