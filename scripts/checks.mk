@@ -1,7 +1,8 @@
 # physical targets that sign-off does not measure, and flat timing across the hierarchy
 CHECKS := build/checks/phys
 TOP_FINAL_NETLIST ?= $(TOP_PNR)/final.v
-TOP_FINAL_SPEF = $(TOP_PNR)/ltr_top_$(1).spef
+# the kit has one set of RC rules, so the top's one extraction serves both corners
+TOP_FINAL_SPEF = $(TOP_PNR)/final.spef
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS)/flat/$(mode)_$(corner).txt))
