@@ -141,3 +141,25 @@ build folder of each run is under ``build/`` and is not committed, so the commit
      -
      - 55,873 registers
      - `top sign-off <top-signoff.rst>`_
+   * - top-fix2
+     - after e811e59, top rebuilt
+     - top
+     - sign-off slack, clocks, electrical, structure, equiv, rtl, crossings
+     - met (slack 42 of 42 items)
+     -
+     - met
+     - 0
+     -
+     -
+     - `top sign-off <top-signoff.rst>`_
+   * - flat-2
+     - 3d95c37 and later, top rebuilt
+     - both, flat
+     - flat timing of the rebuilt top with each slice's parasitics
+     - func SS +0.046, FF +0.281
+     -
+     - +0.014 (SS), -0.003 (FF)
+     -
+     -
+     - 55,873 registers
+     - `top sign-off <top-signoff.rst>`_

@@ -54,3 +54,17 @@ The structure, equivalence and rtl fixes were seen to pass in an ``--only struct
 build of the fixed clock stage. The top holds about 25,000 hold buffers of its 82,961 placed cells. Most come from a
 15 ps hold margin on the scan links and on registers fed from early-splitting clock branches, and lowering that margin
 is the first lever for the next pass.
+
+The top was then rebuilt with those fixes and checked with ``--only slack,structure,crossings,equiv,rtl,clocks,
+electrical`` (top-fix2). Slack passed in every mode and corner (42 of 42 items), and so did structure, equiv, rtl and
+electrical. Crossings still failed::
+
+  fail reset/core_rst_n: core_rst_n to u_alloc.gen_port[0].slice_mask_q[0]: stage 1 of 2 must feed one flip-flop
+  of its own clock and nothing else ... and 2785 more
+
+Every top register takes the synchronized reset in the RTL. The search seems to follow the raw reset through the
+synchronizer's asynchronous clear to every register, and the cause has not been found yet. Flat timing of the rebuilt
+top with each slice's parasitics (flat-2) gives func setup +0.046 ns at SS and hold -0.003 ns at FF, on an ingress
+input port (``ing2_task[93]``), where the top's own run reads hold as met.
+
+Not run on the rebuilt top: the exceptions audit, gatesim, power, IR drop, DRC and LVS.

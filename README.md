@@ -19,8 +19,9 @@ The picture is the routed top that the run top-run1 signs off (flow of commit 94
 The design is **not signed off**. The slice's whole sign-off run passes every check but one gate-level run, which
 was a testbench expectation and has been fixed since (slice-run5). The top's first whole sign-off run (top-run1)
 passed 19 checks, DRC, LVS and routing among them, and failed on one scan input's timing, crossing and structure
-entries, the specification's SRAM power at the top, and the same gate-level run; the fixes that followed are in
-[runs/top-signoff.rst](runs/top-signoff.rst), and no whole top run has been made on them yet. The RTL is frozen at
+entries, the specification's SRAM power at the top, and the same gate-level run. On the rebuilt top, slack,
+structure, equivalence and electrical pass and crossings still fails (top-fix2, [runs/top-signoff.rst](runs/top-signoff.rst));
+no whole top run has been made on it yet. The RTL is frozen at
 commit efe3d81.
 
 Closed:
@@ -37,7 +38,7 @@ Closed:
 Open items are listed with their figures in [signoff/pending](signoff/pending). They include:
 - the top's sign-off: no whole run on the fixes that followed top-run1; power and IR drop at the top stop on the
   specification's SRAM power, which names a macro that the top's layout does not hold (it sits in the slices)
-- the crossing check's reading of 264 allocator registers as a reset synchronizer's first stage, not understood yet
+- the crossing check's reading of 2,786 top registers as a reset synchronizer's first stage, not understood yet
 - about 25,000 hold buffers in the top and 5,600 in each slice, from the hold margins; 288,600 placed cells in all
   against the statement of work's 232,000
 - the sustained workload at `INGRESS_FIFO_DEPTH` = 4: 6,858 tasks per 1,000 cycles (7,002 slots) against 7,950, a
@@ -53,9 +54,9 @@ Figures from the runs named in [runs/](runs/README.rst); each row gives its run 
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | slice +0.006 ns; top -0.033 ns on one scan input, else met | slice-run5, 0e58199; top-run1, d6cf785 |
+| core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | slice +0.006 ns; top met in every mode and corner | slice-run5, 0e58199; top-fix2, rebuilt after e811e59 |
 | hold at FF | slack >= 0 | slice +0.011 ns, top +0.011 ns | slice-run5; top-run1 |
-| flat timing across the levels, func | slack >= 0 | setup -0.013 ns (SS, the same scan input), hold +0.010 ns (FF) | flat-1, e811e59 |
+| flat timing across the levels, func | slack >= 0 | setup +0.046 ns (SS), hold -0.003 ns (FF, one input port) | flat-2 |
 | scan shift at 100 MHz | slack >= 0 | slice +2.67 ns setup | slice-run5, 0e58199 |
 | idle latency, ingress pin to dispatch pin | at most 13 cycles | 10 cycles | bench, 3d95c37 |
 | sustained slots per 1,000 cycles | at least 7,950 | 7,855 tasks + 2 x 72 updates = 7,999 | bench workload, 3d95c37 |
