@@ -231,7 +231,8 @@ Each level is handed off with the views below, made from its final routed layout
      - ``constraints/ltr_slice.sdc``
      - ``constraints/ltr_top.sdc``
 
-The target that collects these views is not in the Makefile yet.
+``make views-slice`` builds the slice's views and ``make gds-top`` the top's GDS. The top's SPEF is the one
+extraction that the finish stage writes (``build/pnr/ltr_top/final.spef``), because the kit has one set of RC rules.
 
 Building
 --------
@@ -257,7 +258,15 @@ Generated files go under ``build/``. The steps so far are these make targets.
      - early sign-off on the placed layout, or on the netlist before placement
    * - ``validate``, ``lock``
      - reads the sign-off configurations and compares the locked limits
+   * - ``place-slice``, ``route-slice``, ``views-slice``
+     - the slice through detailed placement, routing and its hand-off views
+   * - ``place-top``, ``route-top``, ``gds-top``
+     - the top through detailed placement, routing and its GDS merged with the slices'
+   * - ``bench``, ``bench-depth``, ``model``
+     - the testbench runs, the workload at FIFO depths 4 and 12, and the Murphi models
+   * - ``check-scan-slice``, ``check-scan-top``, ``check-xprop``, ``check-targets``, ``flat-timing``
+     - the project's own checks
+   * - ``ci``, ``signoff``
+     - the landing checks, and every level from a clean build to GDS with the sign-off command and the own checks
 
 ``make synth-slice INGRESS_FIFO_DEPTH=4`` (or 12) builds the slice with that FIFO depth in a folder of its own.
-Two targets are still to come: ``make model``, which runs the directory models outside CI, and ``make signoff``,
-which rebuilds both levels from a clean checkout to GDS and runs sign-off.
