@@ -390,7 +390,7 @@ module ltr_tb;
     return {$urandom, $urandom, $urandom, $urandom};
   endfunction
 
-  // traffic helpers
+  // traffic tasks
 
   function automatic bit reset_masks();
     for (int k = 0; k < 5; k++)
