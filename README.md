@@ -11,7 +11,7 @@ and the top `ltr_top`, about 232,000 placed cells with 80 `fakeram_256x64` macro
 
 ![Routed top level: eight slices in a row around the central logic region, south strip below](doc/images/top.png)
 
-The picture is the routed top that the run top-run1 signs off (flow of commit 945b5f1), drawn by OpenROAD in
+The picture is the routed top that the run top-run1 judged (flow of commit 945b5f1), drawn by OpenROAD in
 `make gds-top` and reduced by `make pictures`.
 
 ## Status
@@ -38,6 +38,7 @@ Closed:
 Open items are listed with their figures in [signoff/pending](signoff/pending). They include:
 - the top's sign-off: no whole run on the fixes that followed top-run1; power and IR drop at the top stop on the
   specification's SRAM power, which names a macro that the top's layout does not hold (it sits in the slices)
+- `make signoff` has not been run from a clean checkout, because a whole top run takes about two hours
 - the crossing check's reading of 2,786 top registers as a reset synchronizer's first stage, not understood yet
 - about 25,000 hold buffers in the top and 5,600 in each slice, from the hold margins; 288,600 placed cells in all
   against the statement of work's 232,000
