@@ -226,8 +226,9 @@ combinational. Code bits 56 to 0 are the data and bits 63 to 57 the check bits. 
 data and the flags ``corrected`` and ``uncorrectable``.
 
 Wrappers stand between the RTL and the cells: ``ltr_sram_256x64`` around ``fakeram_256x64``, ``ltr_clock_gate``
-around ``ICGx1_ASAP7_75t_L``, and ``ltr_sync`` and ``ltr_reset_sync`` for the synchronizers. No other RTL file names a
-macro or a cell.
+around ``ICGx1_ASAP7_75t_L``, and ``ltr_sync`` and ``ltr_reset_sync`` for the synchronizers. ``ltr_reset_sync`` builds
+its test-mode bypass from ``INVx1_ASAP7_75t_R`` and ``AO22x1_ASAP7_75t_R``, which synthesis keeps (see RTL freeze). No
+other RTL file names a macro or a cell.
 
 Sizes
 ~~~~~
@@ -631,3 +632,12 @@ RTL freeze
 The RTL was frozen at commit efe3d81, after both levels had been placed and the slice had been routed and signed off
 but for one testbench expectation. From then on CI runs coverage and mutants at both levels, and any RTL change needs
 a reason from a report, a review or a failing test.
+
+Changes after the freeze:
+
+- ``ltr_reset_sync``: the test-mode bypass of the reset is built from two kept library cells instead of a
+  conditional assignment. Reason: the crossing check of the top's sign-off (runs top-run1 and top-fix2, item
+  ``reset/core_rst_n``) read ``u_alloc.gen_port[0].slice_mask_q[0]`` and 2,785 more registers as a first
+  synchronizer stage. Synthesis had folded the bypass into one ``OA222x2`` cell with a redundant term from
+  ``core_rst_n``, a path that holding ``test_mode`` low does not cut for the timer, so the check saw the reset pin
+  reach those registers without the synchronizer. The function is unchanged.

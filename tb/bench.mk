@@ -1,6 +1,7 @@
 BENCH_DIR := build/tb
 BENCH_RTL := $(wildcard rtl/*.v) $(wildcard rtl/*.vh)
-BENCH_FILES := tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v \
+BENCH_FILES := tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v tb/models/INVx1_ASAP7_75t_R.v \
+	tb/models/AO22x1_ASAP7_75t_R.v \
 	tb/ltr_ref_model.sv tb/ltr_engine_model.sv tb/ltr_ring_master.sv tb/ltr_tb.sv
 BENCH_FLAGS := --binary --timing -j 8 --top-module ltr_tb -Irtl -Wno-fatal -Wno-lint -Wno-style \
 	-Wno-TIMESCALEMOD -Wno-ZERODLY

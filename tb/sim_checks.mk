@@ -66,7 +66,8 @@ scan-case:
 	$(call scan_shift,$(SCAN_CASES)/$(SCAN_CASE),ltr_slice,4,$(SCAN_CASES)/$(SCAN_CASE).v,slice_scan_tb)
 
 # four-state reset: $(1) folder, $(2) RTL folder
-XPROP_FILES := tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v tb/xprop/ltr_xprop_tb.sv
+XPROP_FILES := tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v tb/models/INVx1_ASAP7_75t_R.v \
+  tb/models/AO22x1_ASAP7_75t_R.v tb/xprop/ltr_xprop_tb.sv
 
 define xprop_run
 	$(call simulate,ltr_xprop_tb,$(1)/xprop.log,$(2),$(wildcard $(2)/*.v) $(XPROP_FILES))
