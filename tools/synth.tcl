@@ -37,6 +37,9 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Instantiated clock gates are kept even where an enable is constant, because scan_en must reach each of them.
 set_dont_touch [get_cells -hierarchical *u_icg]
+# The reset synchronizers' test-mode bypass cells are kept too, so that the reset pin does not fold into the
+# synchronized reset's logic.
+set_dont_touch [get_cells -hierarchical *u_bypass_*]
 
 synthesize -stages $out/stages
 
