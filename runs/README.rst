@@ -163,3 +163,25 @@ build folder of each run is under ``build/`` and is not committed, so the commit
      -
      - 55,873 registers
      - `top sign-off <top-signoff.rst>`_
+   * - top-fix3
+     - 05819a3
+     - top
+     - sign-off crossings
+     -
+     -
+     -
+     -
+     -
+     - crossings 9 of 9 items
+     - `top sign-off <top-signoff.rst>`_
+   * - flat-3
+     - 05819a3
+     - both, flat
+     - flat timing of the top rebuilt with the kept reset bypass, each slice's parasitics
+     - func SS +0.046, FF +0.263
+     -
+     - +0.025 (SS), +0.010 (FF)
+     -
+     -
+     - 55,873 registers
+     - `top sign-off <top-signoff.rst>`_

@@ -2,9 +2,10 @@ Top sign-off
 ============
 
 The first whole run of ``signoff run signoff/ltr_top.toml`` (top-run1) took 1 h 59 min and 19 GB at its peak, on
-the routed top of commit d6cf785 with the slice's views of slice-run5. Most of the time went into the timing audit of
-the exceptions, because the two clocks (1.111 ns and 10 ns) have no common period. Nineteen checks passed, DRC, LVS,
-routing, clocks, electrical, sdc and constrained among them.
+the routed top of commit d6cf785 with the slice's views of slice-run5. The checks run side by side, and the longest
+were the routing check (7,114 s, mostly the router's rule check tile by tile), the timing group with the exceptions
+audit (about 6,570 s) and power (6,461 s before it stopped). Nineteen checks passed, DRC, LVS, routing, clocks,
+electrical, sdc and constrained among them.
 
 ::
 
@@ -28,7 +29,9 @@ routing, clocks, electrical, sdc and constrained among them.
      - the entry now names ``core_down``
    * - crossings
      - core_rst_n to u_alloc.gen_port[0].slice_mask_q[0]: stage 1 of 2 must feed one flip-flop
-     - not understood yet: these registers take the synchronized reset in the RTL like every other register
+     - synthesis had mapped the reset synchronizer's test-mode bypass into one ``OA222x2`` cell with a redundant
+       term from ``core_rst_n``, which case analysis on ``test_mode`` does not cut; the bypass is now two kept
+       library cells (commit 7535617), and crossings passes (top-fix3)
    * - structure
      - the lockup latch, the 30 reserved inputs ``mig_update[63:34]``, and scan_out nets with two drivers
      - listed under [[allow]] with their reasons, and the flow removes the tie cells that stitching leaves on
@@ -62,9 +65,23 @@ electrical. Crossings still failed::
   fail reset/core_rst_n: core_rst_n to u_alloc.gen_port[0].slice_mask_q[0]: stage 1 of 2 must feed one flip-flop
   of its own clock and nothing else ... and 2785 more
 
-Every top register takes the synchronized reset in the RTL. The search seems to follow the raw reset through the
-synchronizer's asynchronous clear to every register, and the cause has not been found yet. Flat timing of the rebuilt
-top with each slice's parasitics (flat-2) gives func setup +0.046 ns at SS and hold -0.003 ns at FF, on an ingress
-input port (``ing2_task[93]``), where the top's own run reads hold as met.
+Flat timing of the rebuilt top with each slice's parasitics (flat-2) gave func setup +0.046 ns at SS and hold
+-0.003 ns at FF, on an ingress input port (``ing2_task[93]``), where the top's own run reads hold as met. In the
+flat session the port budgets count from the mean arrival over the registers of both levels, 331 ps against the top's
+own registers' mean, so an input port's hold reads a few picoseconds tighter there than in the top's own run.
 
-Not run on the rebuilt top: the exceptions audit, gatesim, power, IR drop, DRC and LVS.
+The netlist of the top showed the cause of the crossing finding. ``ltr_reset_sync`` selected its output with
+``test_mode ? rst_in_n : stage2``, and synthesis mapped that into one ``OA222x2`` cell::
+
+  OA222x2 (A1 = ~test_mode path, A2 = ~core_rst_n, B1 = test_mode, B2 = stage2, C1 = ~core_rst_n, C2 = stage2)
+
+The C term is the consensus of the other two. With ``test_mode`` at 0 the output follows ``stage2`` alone, but the
+timer propagates constants cell by cell and keeps the arc from ``C1``, so ``core_rst_n`` reached every register
+behind the synchronized reset in one cycle. The bypass is now an ``INVx1`` and an ``AO22x1`` that synthesis keeps
+(commit 7535617, a change after the RTL freeze with this report as its reason). On the top rebuilt from it
+(top-fix3, commit 05819a3), ``--only crossings`` passes 9 of 9 items, and flat timing (flat-3) gives func setup
++0.046 ns at SS and hold +0.010 ns at FF, shift hold +0.010 ns. The rebuilt top's own flow reports WNS +0.035 ns and
+hold +0.010 ns, with 23,535 hold buffers, 18,026 of them on scan inputs (SI) of the chains.
+
+Not run on the rebuilt top: the exceptions audit, gatesim, power, IR drop, DRC and LVS, which wait for the next whole
+run.

@@ -23,11 +23,12 @@ step() {
 }
 
 # only SIGNOFF PASS is a pass; OPEN still leaves the level unsigned
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from these runs
 signoff_whole() {
     local config="$1"
     local out="$2"
     mkdir -p "$(dirname "$out")"
-    signoff run "$config" --out "$out" | tee "$out.log"
+    signoff run "$config" --out "$out" ${SIGNOFF_ARGS:-} | tee "$out.log"
     tail -n 1 "$out.log" | grep -q '^SIGNOFF PASS'
 }
 
