@@ -67,8 +67,8 @@ electrical. Crossings still failed::
 
 Flat timing of the rebuilt top with each slice's parasitics (flat-2) gave func setup +0.046 ns at SS and hold
 -0.003 ns at FF, on an ingress input port (``ing2_task[93]``), where the top's own run reads hold as met. In the
-flat session the port budgets count from the mean arrival over the registers of both levels, 331 ps against the top's
-own registers' mean, so an input port's hold reads a few picoseconds tighter there than in the top's own run.
+flat session the port budgets count from the mean arrival over the registers of both levels, not over the top's own.
+The input delay's reference arrived at 331 ps on that path and the capturing register's clock at 391 ps.
 
 The netlist of the top showed the cause of the crossing finding. ``ltr_reset_sync`` selected its output with
 ``test_mode ? rst_in_n : stage2``, and synthesis mapped that into one ``OA222x2`` cell::
