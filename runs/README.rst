@@ -185,3 +185,14 @@ build folder of each run is under ``build/`` and is not committed, so the commit
      -
      - 55,873 registers
      - `top sign-off <top-signoff.rst>`_
+   * - slice-run6
+     - a605885
+     - slice
+     - whole sign-off
+     - +0.006
+     - 0
+     - +0.011
+     - 0
+     - 0
+     - 25,707 placed cells, 3,901 um2; gatesim passes, record misses one bench figure
+     - `slice sign-off <slice-signoff.rst>`_

@@ -51,7 +51,19 @@ The routed slice counted the drop six cycles after the update was accepted, as t
 read ``UPDATE_DROPPED`` about 3 ns before that update reached the migration port and compared the answer with a model
 that had counted it meanwhile. The RTL failed the same way from 7 of 200 random starts. The model now lets a drop from
 the last 48 cycles count or not, which the interface specification now states, and the 200 starts and the failing
-gate-level run then passed. No whole run has been made since.
+gate-level run then passed.
+
+slice-run6 ran the whole sign-off again on the same layout with the fixed testbench (commit a605885). Gatesim
+passed all 25 items and failed only because its pending row was still listed, and record failed on one bench figure
+that the testbench fix had moved::
+
+  FAIL  gatesim      24 of 25 items passed
+        fail pending/*: nothing fails under the pending row ltr_slice:gatesim: remove the row
+  FAIL  record       34 of 35 items passed
+        fail bench_register_accesses: 145, recorded as 73 (within 1.46)
+  SIGNOFF FAIL ltr_slice (not signed off): 26 passed; failed: gatesim, record
+
+The row was removed. The figures are renewed by the next whole run with ``--record``.
 
 The setup margin is thin. The hold margin at the clock stage cost about 5,600 hold buffers, a fifth of the slice's
 cells. The kit ships no layout for the SRAM macro, so the macros are empty cells in the GDS and the decks take them
