@@ -75,3 +75,19 @@ define flat_timing
 	laypnr -exit -no_init -no_splash -threads 4 -log $(3)/$(1)_$(2).log scripts/flat_timing.tcl > /dev/null 2>&1; \
 	  status=$$?; grep -E '^(flat|FAIL)' $(3)/$(1)_$(2).log || tail -5 $(3)/$(1)_$(2).log; exit $$status
 endef
+
+# static IR drop of the top's grid: $(1) folder, $(2) summary, $(3) routed database, $(4) run table with the
+# block's power
+define ir_drop_top
+	@mkdir -p $(1) $(dir $(2))
+	@rm -f $(1)/ir_drop.log $(2)
+	@echo "IR drop of ltr_top in $(1)"
+	@IR_TOP=ltr_top IR_DIR=$(1) IR_SUMMARY=$(2) IR_DB=$(3) IR_POWER_TABLE=$(4) IR_SPEF=$(TOP_FINAL_SPEF) \
+	IR_SDC=constraints/ltr_top.sdc IR_BLOCK_MASTER=ltr_slice IR_BLOCK_LIB=$(SLICE_VIEWS)/ltr_slice_typical.lib \
+	IR_SOURCES=signoff/ltr_top.toml IR_LIMITS=signoff/ltr_top.limits.toml IR_SUPPLY_V=$(IR_SUPPLY_V) \
+	IR_INPUT_ACTIVITY=$(IR_INPUT_ACTIVITY) IR_SOURCE_SIZE=$(IR_SOURCE_SIZE) PLATFORM_DIR=$(PLATFORM_DIR) \
+	laypnr -exit -no_init -no_splash -threads 4 -log $(1)/ir_drop.log scripts/ir_drop_top.tcl > /dev/null 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(1)/ir_drop.log 2> /dev/null \
+	    || { echo "FAIL IR drop ltr_top: no verdict, laypnr ended with status $$status"; tail -5 $(1)/ir_drop.log; }; \
+	  test $$status -eq 0 && grep -q '^PASS IR drop' $(1)/ir_drop.log
+endef
