@@ -264,7 +264,8 @@ Generated files go under ``build/``. The steps so far are these make targets.
      - the top through detailed placement, routing and its GDS merged with the slices'
    * - ``bench``, ``bench-depth``, ``model``
      - the testbench runs, the workload at FIFO depths 4 and 12, and the Murphi models
-   * - ``check-scan-slice``, ``check-scan-top``, ``check-xprop``, ``check-targets``, ``flat-timing``
+   * - ``check-scan-slice``, ``check-scan-top``, ``check-xprop``, ``check-ir-top``, ``check-targets``,
+       ``flat-timing``
      - the project's own checks
    * - ``ci``, ``signoff``
      - the landing checks, and every level from a clean build to GDS with the sign-off command and the own checks

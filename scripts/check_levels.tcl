@@ -1,9 +1,9 @@
 #!/usr/bin/env tclsh
 package require json
 
-lassign $argv slice_report top_report flat_dir
+lassign $argv slice_report top_report flat_dir top_ir_summary
 if {$flat_dir eq ""} {
-  puts stderr "usage: check_levels.tcl SLICE_REPORT.json TOP_REPORT.json FLAT_DIR"
+  puts stderr "usage: check_levels.tcl SLICE_REPORT.json TOP_REPORT.json FLAT_DIR \[TOP_IR_SUMMARY\]"
   exit 2
 }
 set failures 0
@@ -21,21 +21,45 @@ proc report {target figure note} {
   puts [format "info %-28s %-14s %s" $target $figure $note]
 }
 
+proc signoff_drop {path} {
+  set stream [open $path]
+  set figures [dict get [json::json2dict [read $stream]] figures]
+  close $stream
+  return [dict get $figures ir_drop_pct]
+}
+
+# the summary of the project's own check, which is read only when it has a verdict
+proc own_drop {path} {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  if {![regexp -line {^result (PASS|FAIL)$} $text]
+      || ![regexp -line {^ir_drop_pct ([0-9.]+)$} $text -> drop]} {
+    error "no figure and verdict in $path"
+  }
+  return $drop
+}
+
 # static IR drop of both levels, which add
+# Sign-off measures no drop at the top while its limits give a memory power and the top holds no memory, so the
+# top's figure can come from the project's own analysis of the top's grid.
 set total 0.0
 set complete 1
 foreach {level path} [list slice $slice_report top $top_report] {
-  if {[catch {
-    set stream [open $path]
-    set figures [dict get [json::json2dict [read $stream]] figures]
-    close $stream
-    set drop [dict get $figures ir_drop_pct]
-  } message]} {
-    fail "IR drop $level" missing "ir_drop_pct in $path"
+  if {![catch {signoff_drop $path} drop]} {
+    set source "sign-off report $path"
+  } elseif {$level eq "top" && $top_ir_summary ne "" && ![catch {own_drop $top_ir_summary} drop]} {
+    set source "IR check of the top's grid $top_ir_summary"
+  } else {
+    set wanted "ir_drop_pct in $path"
+    if {$level eq "top" && $top_ir_summary ne ""} {
+      append wanted " or $top_ir_summary"
+    }
+    fail "IR drop $level" missing $wanted
     set complete 0
     continue
   }
-  report "IR drop $level" [format "%.2f%%" $drop] ""
+  report "IR drop $level" [format "%.2f%%" $drop] "from the $source"
   set total [expr {$total + $drop}]
 }
 if {$complete} {

@@ -8,7 +8,7 @@ FLAT_CORNERS := slow fast
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS)/flat/$(mode)_$(corner).txt))
 
 .PHONY: check-targets check-targets-slice check-targets-top check-levels flat-timing flat-timing-estimate \
-  check-targets-cases flat-timing-cases
+  check-targets-cases flat-timing-cases check-ir-top check-ir-top-cases
 
 check-targets: check-targets-slice check-targets-top check-levels
 
@@ -21,14 +21,30 @@ check-targets-slice:
 check-targets-top:
 	$(call check_targets,ltr_top,$(TOP_PNR)/final.def,final,$(TOP_PNR),$(CHECKS)/top_final.log)
 
+# The top's drop comes from the sign-off report where it has one, else from check-ir-top's summary.
 check-levels: flat-timing
-	tclsh scripts/check_levels.tcl build/signoff/ltr_slice/report.json build/signoff/ltr_top/report.json $(CHECKS)/flat
+	tclsh scripts/check_levels.tcl build/signoff/ltr_slice/report.json build/signoff/ltr_top/report.json $(CHECKS)/flat \
+	  $(CHECKS)/ir_top.txt
 
 flat-timing: $(FLAT_RUNS)
 
 $(CHECKS)/flat/%.txt: FORCE
 	$(call flat_timing,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(@D),$(TOP_FINAL_NETLIST),\
 	  $(call TOP_FINAL_SPEF,$(word 2,$(subst _, ,$*))))
+
+# static IR drop of the top's grid
+# Sign-off stops before the top's drop, because its limits give a memory power and the top holds no memory. Each
+# slice copy draws its own sign-off run's power instead, memories included, at the typical corner's supply.
+IR_TOP_DB ?= $(TOP_PNR)/final.odb
+IR_POWER_TABLE ?= runs/signoff.csv
+IR_SUPPLY_V := 0.7
+# task data on every ingress port changes in about half the cycles under the sustained workload
+IR_INPUT_ACTIVITY := 0.5
+# the width of an M9 strap
+IR_SOURCE_SIZE := 1.6
+
+check-ir-top:
+	$(call ir_drop_top,$(CHECKS)/ir_top,$(CHECKS)/ir_top.txt,$(IR_TOP_DB),$(IR_POWER_TABLE))
 
 # Until the top is routed, the placed top is timed with ideal wires and clocks and the slices' parasitics.
 flat-timing-estimate: $(subst /flat/,/flat_estimate/,$(FLAT_RUNS))
@@ -50,6 +66,34 @@ check-targets-cases:
 	! tclsh scripts/check_levels.tcl tests/cases/ir_drop_over/no_figure.json tests/cases/ir_drop_over/top.json \
 	  $(CHECKS)/cases > $(CHECKS)/cases/no_figure.log
 	grep -q '^FAIL IR drop slice *missing' $(CHECKS)/cases/no_figure.log
+	! tclsh scripts/check_levels.tcl tests/cases/ir_drop_over/slice.json tests/cases/ir_drop_over/no_figure.json \
+	  $(CHECKS)/cases tests/cases/ir_drop_over/ir_top.txt > $(CHECKS)/cases/own_top_figure.log
+	grep -q "^info IR drop top *2.41% *from the IR check of the top's grid" $(CHECKS)/cases/own_top_figure.log
+	grep -q '^FAIL IR drop of both levels *3.03%' $(CHECKS)/cases/own_top_figure.log
+	grep -v '^result' tests/cases/ir_drop_over/ir_top.txt > $(CHECKS)/cases/ir_top_no_verdict.txt
+	! tclsh scripts/check_levels.tcl tests/cases/ir_drop_over/slice.json tests/cases/ir_drop_over/no_figure.json \
+	  $(CHECKS)/cases $(CHECKS)/cases/ir_top_no_verdict.txt > $(CHECKS)/cases/own_top_no_verdict.log
+	grep -q '^FAIL IR drop top *missing' $(CHECKS)/cases/own_top_no_verdict.log
+
+# a missing database fails, ten times the slice power fails, a tenth of it passes
+check-ir-top-cases:
+	@mkdir -p $(CHECKS)/cases
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -s check-ir-top CHECKS=$(CHECKS)/cases/ir_no_db \
+	  IR_TOP_DB=$(CHECKS)/cases/no_such_top.odb > $(CHECKS)/cases/ir_no_db.log 2>&1
+	grep -q '^FAIL IR drop ltr_top: database of ltr_top missing' $(CHECKS)/cases/ir_no_db.log
+	test ! -e $(CHECKS)/cases/ir_no_db/ir_top.txt
+	awk -F, -v OFS=, '$$1 == "ltr_slice" && $$2 == "power_mw" { $$3 *= 10 } { print }' $(IR_POWER_TABLE) \
+	  > $(CHECKS)/cases/power_tenfold.csv
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -s check-ir-top CHECKS=$(CHECKS)/cases/ir_tenfold \
+	  IR_POWER_TABLE=$(CHECKS)/cases/power_tenfold.csv > $(CHECKS)/cases/ir_tenfold.log 2>&1
+	grep -q '^FAIL IR drop ltr_top: VDD' $(CHECKS)/cases/ir_tenfold.log
+	grep -q '^result FAIL' $(CHECKS)/cases/ir_tenfold/ir_top.txt
+	awk -F, -v OFS=, '$$1 == "ltr_slice" && $$2 == "power_mw" { $$3 /= 10 } { print }' $(IR_POWER_TABLE) \
+	  > $(CHECKS)/cases/power_tenth.csv
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -s check-ir-top CHECKS=$(CHECKS)/cases/ir_tenth \
+	  IR_POWER_TABLE=$(CHECKS)/cases/power_tenth.csv > $(CHECKS)/cases/ir_tenth.log 2>&1
+	grep -q '^PASS IR drop ltr_top: VDD' $(CHECKS)/cases/ir_tenth.log
+	grep -q '^result PASS' $(CHECKS)/cases/ir_tenth/ir_top.txt
 
 .PHONY: check-targets-case-m7
 check-targets-case-m7:

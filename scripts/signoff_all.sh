@@ -44,6 +44,7 @@ step floorplan-slice make check-floorplan-slice
 step scan-slice make check-scan-slice
 step scan-top make check-scan-top
 step xprop make check-xprop
+step ir-top make check-ir-top
 step targets make check-targets
 step workload-depths make bench-depth
 
