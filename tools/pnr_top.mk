@@ -72,7 +72,8 @@ $(TOP_PNR)/ltr_top_placed.png: $(TOP_PNR)/6_detail_place.odb flow/ltr_top/pictur
 	  > /dev/null 2>&1 || { tail -20 $(TOP_PNR)/logs/picture.log; exit 1; }
 
 # clock tree, routing, ECO and fill, timed with the slice views of both corners
-TOP_LATE := flow/ltr_top/corners.tcl tools/hooks/clock_tree.tcl $(SLICE_VIEWS)/ltr_slice_fast.lib
+TOP_LATE := flow/ltr_top/corners.tcl tools/hooks/clock_tree.tcl tools/hooks/hold_repair.tcl \
+  $(SLICE_VIEWS)/ltr_slice_fast.lib
 
 $(eval $(call top_stage,7_clock,clock,$(TOP_PNR)/6_detail_place.odb $(TOP_LATE)))
 $(eval $(call top_stage,8_route,route,$(TOP_PNR)/7_clock.odb $(TOP_LATE)))
