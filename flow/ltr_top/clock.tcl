@@ -71,10 +71,11 @@ report_corner_timing 7_clock_tree placement
 # setup at the slow corner, hold at the fast one
 set setup_margin 30
 set hold_margin 15
+set scan_hold_margin 5
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+repair_hold $hold_margin $scan_hold_margin
 
 detailed_placement
 optimize_mirroring

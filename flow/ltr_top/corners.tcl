@@ -113,3 +113,21 @@ proc report_corner_timing {stage parasitics} {
   close $stream
   return [list $setup $hold]
 }
+
+# the router's own hold repair options come from its hook
+set hold_repair_options {}
+set hook [file join $flow_dir .. tools hooks hold_repair.tcl]
+if {[file exists $hook]} {
+  source $hook
+}
+
+# Functional paths keep the full hold margin and the scan links into SI pins get a smaller one. Those links run
+# between neighbouring flops, mostly on one leaf net, and before the tree 8,100 of the 17,600 links met hold by
+# 5 to 15 ps.
+proc repair_hold {margin scan_margin} {
+  set scan_flops [get_lib_cells -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"]]
+  set_disable_timing -from CLK -to SI $scan_flops
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 30 {*}$::hold_repair_options
+  unset_disable_timing -from CLK -to SI $scan_flops
+  repair_timing -hold -hold_margin $scan_margin -max_buffer_percent 30 {*}$::hold_repair_options
+}

@@ -12,7 +12,7 @@ if {$setup < 0 || $hold < 0} {
   set hold_margin 5
   global_route -start_incremental
   repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $report_dir/9_eco.drc.rpt -top_routing_layer M7 -verbose 1
