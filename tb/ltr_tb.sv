@@ -1241,6 +1241,23 @@ module ltr_tb;
           offer((s + k + r) % 8, ecc_regions[s][k]);
   endfunction
 
+  // a data bit of the tag, owner or state fields whose check column is 8 * group + low for some low part,
+  // taken in turn from an offset that differs between slices
+  function automatic int group_position(int slice, int group);
+    int column;
+    int position;
+    for (int step = 0; step < 8; step++) begin
+      column = 8 * group + (group + slice + step) % 8;
+      if (column >= 3 && (column & (column - 1)) != 0) begin
+        position = column - 1 - $clog2(column + 1);
+        if (position < 48)
+          return position;
+      end
+    end
+    bench_fail($sformatf("no data bit in check group %0d", group));
+    return 0;
+  endfunction
+
   task automatic read_counters(int offset);
     for (int s = 0; s < 8; s++)
       register_check(1 + s, offset);
@@ -1287,6 +1304,23 @@ module ltr_tb;
       if (round == 0)
         read_counters(10);
     end
+
+    // one flipped data bit in each group of the syndrome predecode, in both words of every slice
+    for (int round = 0; round < 14; round++) begin
+      for (int s = 0; s < 8; s++) begin
+        word = (round / 7 + s) % 2;
+        register_write(1 + s, 10, inject_value(word, group_position(s, round % 7), 0, 1));
+      end
+      for (int s = 0; s < 8; s++) begin
+        logic [27:0] region = ecc_regions[s][round % 4];
+        update_queue.push_back(make_update(0, 4 * s + (region[4:3] + 1 + round % 3) % 4, region));
+      end
+      wait_updates();
+      wait_cycles(60);
+      probe_sets(1);
+      drain();
+    end
+    read_counters(4);
 
     // one flipped bit in every position of both halves of a queue record
     for (int round = 0; round < 16; round++) begin
@@ -1469,18 +1503,37 @@ module ltr_tb;
     join
     repeat (4) @(posedge ring_clk);
 
-    // a credit beyond the count after reset is counted and discarded
+    // a response held back by passing flits keeps its status
+    for (int n = 0; n < 2; n++) begin
+      logic [15:0] address = n ? 16'h0900 : 16'h000D;
+      fork
+        u_ring.attempt(0, address, 32'd0, 200, got, status, data);
+        begin
+          @(posedge ring_clk);
+          for (int k = 0; k < 16; k++)
+            u_ring.pass({2'd3, 4'd0, 2'd0, 8'(8'hA0 + k), 16'h0, 32'(k)});
+        end
+      join
+      if (!got || status != 2'd3)
+        bench_fail($sformatf("read of %h behind passing flits answered %0d/%0d, expected no such register", address,
+                             got, status));
+    end
+    repeat (4) @(posedge ring_clk);
+
+    // a credit beyond the count after reset is counted and discarded, on every engine
     random_on = 0;
     drain();
+    wait_cycles(8);
     @(posedge core_clk);
     #0.1;
-    credit_extra[4 * 6 + 3] = 1'b1;
+    credit_extra = '1;
     @(posedge core_clk);
     #0.1;
-    credit_extra[4 * 6 + 3] = 1'b0;
-    model.credit_overflow[6]++;
+    credit_extra = '0;
+    for (int s = 0; s < 8; s++)
+      model.credit_overflow[s] += 4;
     wait_cycles(4);
-    register_check(7, 9);
+    read_counters(9);
     received = engine_received[4 * 6 + 3];
     engine_hold[4 * 6 + 3] = 1'b1;
     for (int n = 0; n < 6; n++)
