@@ -99,7 +99,7 @@ build/eq/slice/passed: build/eq/slice/inputs.sha256
 
 # slice placement
 SLICE_PNR := build/pnr/ltr_slice
-SLICE_FLOW := flow/ltr_slice/setup.tcl $(sort $(wildcard flow/lib/*.tcl)) flow/pins/ltr_slice.pins \
+SLICE_FLOW := flow/ltr_slice/setup.tcl flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/pins.tcl flow/pins/ltr_slice.pins \
   constraints/ltr_slice.sdc $(MEMORY_LIST)
 
 # $(1) stage, $(2) its script, $(3) the stage before it

@@ -321,9 +321,10 @@ are the dispatch ports of engines 0 to 15, the ingress ports 0 to 7, the migrati
 engines 16 to 31. The ring, clock, reset and test pins are on the north edge. The top's pin order is a project file
 that the floorplan script reads, and it is listed in the integration notes, section Top pin order.
 
-The top routes signals on M1 to M7. M8 and M9 carry only the power mesh. The mesh is fed at points on M9 that the
-sign-off configuration lists as power sources. Several points are spread across each bump, at most 50 um apart on
-each rail.
+The top routes signals on M1 to M7. M8 and M9 carry only the power mesh, each with a 1.6 um strap of each rail every
+10.8 um. The mesh is fed at points on M9 that the sign-off configuration lists as power sources. The bumps of each
+rail stand on a 44 um lattice, the two rails' lattices half a pitch apart in both directions, 15 columns by 6 rows
+of each. Several points are spread across each bump.
 
 Budgets
 -------
@@ -623,8 +624,16 @@ Feed points
 ~~~~~~~~~~~
 
 The feed points on M9 are spread across each bump rather than placed at its centre, to avoid crowding the current into
-a few M9 stripes. They are at most 50 um apart on each rail. A slice is 62 um wide, so at least one feed point of
-each rail lies above each slice.
+a few M9 stripes. A slice is 62 um wide, so at least one column of bumps of each rail lies above each slice. The
+lattice holds as many columns and rows as fit on the die with both rails, so that no rail's outer column stands more
+than about 36 um from the die's edge. ``make power-sources`` copies the points from the power-grid step into the
+sign-off configuration, and ``make check-power-sources`` fails when the two differ.
+
+The first grid had M8 straps every 21.6 um and a 45 um lattice of 14 by 5 bumps, whose outer VDD column stood 52 um
+from the east edge. The top's own IR check (``make check-ir-top``) read 4.37% on VDD at slice 7's supply pins and
+2.3% to 3.2% at the other slices, because each slice draws 62.7 mW in its own sign-off run, twice the memories'
+30 mW that the estimate above started from. Denser M8 straps and the fuller lattice bring the top to 1.92% on VDD and
+1.58% on VSS (run ir-2), which with the slice's 0.25% is 2.17% of the 3% limit.
 
 RTL freeze
 ----------

@@ -95,6 +95,28 @@ check-ir-top-cases:
 	grep -q '^PASS IR drop ltr_top: VDD' $(CHECKS)/cases/ir_tenth.log
 	grep -q '^result PASS' $(CHECKS)/cases/ir_tenth/ir_top.txt
 
+# the top's feed points, copied from the power-grid step into the sign-off configuration
+TOP_POWER_SOURCES := $(TOP_PNR)/reports/power_sources.toml
+
+.PHONY: power-sources check-power-sources check-power-sources-cases
+power-sources: $(TOP_PNR)/2_pdn.odb
+	python3 scripts/power_sources.py $(TOP_POWER_SOURCES) signoff/ltr_top.toml
+
+check-power-sources: $(TOP_PNR)/2_pdn.odb
+	python3 scripts/power_sources.py --check $(TOP_POWER_SOURCES) signoff/ltr_top.toml
+
+# a configuration with one feed point moved, and a report without VSS points, must fail
+check-power-sources-cases: $(TOP_PNR)/2_pdn.odb
+	@mkdir -p $(CHECKS)/cases
+	sed '0,/\["M9", /s//["M9", 1/' signoff/ltr_top.toml > $(CHECKS)/cases/moved_source.toml
+	! python3 scripts/power_sources.py --check $(TOP_POWER_SOURCES) $(CHECKS)/cases/moved_source.toml \
+	  > $(CHECKS)/cases/moved_source.log 2>&1
+	grep -q '^FAIL power sources: .* differs from' $(CHECKS)/cases/moved_source.log
+	grep -v '^sources.VSS' $(TOP_POWER_SOURCES) > $(CHECKS)/cases/no_vss_sources.toml
+	! python3 scripts/power_sources.py --check $(CHECKS)/cases/no_vss_sources.toml signoff/ltr_top.toml \
+	  > $(CHECKS)/cases/no_vss_sources.log 2>&1
+	grep -q '^FAIL power sources: no VSS feed point' $(CHECKS)/cases/no_vss_sources.log
+
 .PHONY: check-targets-case-m7
 check-targets-case-m7:
 	$(call check_targets,ltr_slice,$(CHECKS)/cases/signal_on_m7.def,final,$(SLICE_PNR),$(CHECKS)/cases/signal_on_m7.log)

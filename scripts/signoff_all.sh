@@ -36,6 +36,7 @@ signoff_whole() {
 step layout-slice make views-slice
 step signoff-slice signoff_whole signoff/ltr_slice.toml build/signoff/ltr_slice
 step layout-top make gds-top
+step power-sources make check-power-sources
 step signoff-top signoff_whole signoff/ltr_top.toml build/signoff/ltr_top
 
 # the project's own checks

@@ -27,170 +27,211 @@ lib = { slow = "build/pnr/ltr_slice/ltr_slice_slow.lib", typical = "build/pnr/lt
 # Feed points on the M9 straps under each bump, as the power-grid step reports them.
 [power]
 sources.VDD = [
-  ["M9", 34.184, 26.190], ["M9", 34.184, 31.590], ["M9", 34.184, 36.990], ["M9", 23.384, 26.190],
-  ["M9", 23.384, 31.590], ["M9", 23.384, 36.990], ["M9", 34.184, 71.190], ["M9", 34.184, 76.590],
-  ["M9", 34.184, 81.990], ["M9", 23.384, 71.190], ["M9", 23.384, 76.590], ["M9", 23.384, 81.990],
-  ["M9", 34.184, 116.190], ["M9", 34.184, 121.590], ["M9", 34.184, 126.990], ["M9", 23.384, 116.190],
-  ["M9", 23.384, 121.590], ["M9", 23.384, 126.990], ["M9", 34.184, 161.190], ["M9", 34.184, 166.590],
-  ["M9", 34.184, 171.990], ["M9", 23.384, 161.190], ["M9", 23.384, 166.590], ["M9", 23.384, 171.990],
-  ["M9", 34.184, 206.190], ["M9", 34.184, 211.590], ["M9", 34.184, 216.990], ["M9", 23.384, 206.190],
-  ["M9", 23.384, 211.590], ["M9", 23.384, 216.990], ["M9", 77.384, 26.190], ["M9", 77.384, 31.590],
-  ["M9", 77.384, 36.990], ["M9", 66.584, 26.190], ["M9", 66.584, 31.590], ["M9", 66.584, 36.990],
-  ["M9", 77.384, 71.190], ["M9", 77.384, 76.590], ["M9", 77.384, 81.990], ["M9", 66.584, 71.190],
-  ["M9", 66.584, 76.590], ["M9", 66.584, 81.990], ["M9", 77.384, 116.190], ["M9", 77.384, 121.590],
-  ["M9", 77.384, 126.990], ["M9", 66.584, 116.190], ["M9", 66.584, 121.590], ["M9", 66.584, 126.990],
-  ["M9", 77.384, 161.190], ["M9", 77.384, 166.590], ["M9", 77.384, 171.990], ["M9", 66.584, 161.190],
-  ["M9", 66.584, 166.590], ["M9", 66.584, 171.990], ["M9", 77.384, 206.190], ["M9", 77.384, 211.590],
-  ["M9", 77.384, 216.990], ["M9", 66.584, 206.190], ["M9", 66.584, 211.590], ["M9", 66.584, 216.990],
-  ["M9", 120.584, 26.190], ["M9", 120.584, 31.590], ["M9", 120.584, 36.990], ["M9", 120.584, 71.190],
-  ["M9", 120.584, 76.590], ["M9", 120.584, 81.990], ["M9", 120.584, 116.190], ["M9", 120.584, 121.590],
-  ["M9", 120.584, 126.990], ["M9", 120.584, 161.190], ["M9", 120.584, 166.590], ["M9", 120.584, 171.990],
-  ["M9", 120.584, 206.190], ["M9", 120.584, 211.590], ["M9", 120.584, 216.990], ["M9", 163.784, 26.190],
-  ["M9", 163.784, 31.590], ["M9", 163.784, 36.990], ["M9", 163.784, 71.190], ["M9", 163.784, 76.590],
-  ["M9", 163.784, 81.990], ["M9", 163.784, 116.190], ["M9", 163.784, 121.590], ["M9", 163.784, 126.990],
-  ["M9", 163.784, 161.190], ["M9", 163.784, 166.590], ["M9", 163.784, 171.990], ["M9", 163.784, 206.190],
-  ["M9", 163.784, 211.590], ["M9", 163.784, 216.990], ["M9", 206.984, 26.190], ["M9", 206.984, 31.590],
-  ["M9", 206.984, 36.990], ["M9", 206.984, 71.190], ["M9", 206.984, 76.590], ["M9", 206.984, 81.990],
-  ["M9", 206.984, 116.190], ["M9", 206.984, 121.590], ["M9", 206.984, 126.990], ["M9", 206.984, 161.190],
-  ["M9", 206.984, 166.590], ["M9", 206.984, 171.990], ["M9", 206.984, 206.190], ["M9", 206.984, 211.590],
-  ["M9", 206.984, 216.990], ["M9", 260.984, 26.190], ["M9", 260.984, 31.590], ["M9", 260.984, 36.990],
-  ["M9", 250.184, 26.190], ["M9", 250.184, 31.590], ["M9", 250.184, 36.990], ["M9", 260.984, 71.190],
-  ["M9", 260.984, 76.590], ["M9", 260.984, 81.990], ["M9", 250.184, 71.190], ["M9", 250.184, 76.590],
-  ["M9", 250.184, 81.990], ["M9", 260.984, 116.190], ["M9", 260.984, 121.590], ["M9", 260.984, 126.990],
-  ["M9", 250.184, 116.190], ["M9", 250.184, 121.590], ["M9", 250.184, 126.990], ["M9", 260.984, 161.190],
-  ["M9", 260.984, 166.590], ["M9", 260.984, 171.990], ["M9", 250.184, 161.190], ["M9", 250.184, 166.590],
-  ["M9", 250.184, 171.990], ["M9", 260.984, 206.190], ["M9", 260.984, 211.590], ["M9", 260.984, 216.990],
-  ["M9", 250.184, 206.190], ["M9", 250.184, 211.590], ["M9", 250.184, 216.990], ["M9", 304.184, 26.190],
-  ["M9", 304.184, 31.590], ["M9", 304.184, 36.990], ["M9", 293.384, 26.190], ["M9", 293.384, 31.590],
-  ["M9", 293.384, 36.990], ["M9", 304.184, 71.190], ["M9", 304.184, 76.590], ["M9", 304.184, 81.990],
-  ["M9", 293.384, 71.190], ["M9", 293.384, 76.590], ["M9", 293.384, 81.990], ["M9", 304.184, 116.190],
-  ["M9", 304.184, 121.590], ["M9", 304.184, 126.990], ["M9", 293.384, 116.190], ["M9", 293.384, 121.590],
-  ["M9", 293.384, 126.990], ["M9", 304.184, 161.190], ["M9", 304.184, 166.590], ["M9", 304.184, 171.990],
-  ["M9", 293.384, 161.190], ["M9", 293.384, 166.590], ["M9", 293.384, 171.990], ["M9", 304.184, 206.190],
-  ["M9", 304.184, 211.590], ["M9", 304.184, 216.990], ["M9", 293.384, 206.190], ["M9", 293.384, 211.590],
-  ["M9", 293.384, 216.990], ["M9", 347.384, 26.190], ["M9", 347.384, 31.590], ["M9", 347.384, 36.990],
-  ["M9", 336.584, 26.190], ["M9", 336.584, 31.590], ["M9", 336.584, 36.990], ["M9", 347.384, 71.190],
-  ["M9", 347.384, 76.590], ["M9", 347.384, 81.990], ["M9", 336.584, 71.190], ["M9", 336.584, 76.590],
-  ["M9", 336.584, 81.990], ["M9", 347.384, 116.190], ["M9", 347.384, 121.590], ["M9", 347.384, 126.990],
-  ["M9", 336.584, 116.190], ["M9", 336.584, 121.590], ["M9", 336.584, 126.990], ["M9", 347.384, 161.190],
-  ["M9", 347.384, 166.590], ["M9", 347.384, 171.990], ["M9", 336.584, 161.190], ["M9", 336.584, 166.590],
-  ["M9", 336.584, 171.990], ["M9", 347.384, 206.190], ["M9", 347.384, 211.590], ["M9", 347.384, 216.990],
-  ["M9", 336.584, 206.190], ["M9", 336.584, 211.590], ["M9", 336.584, 216.990], ["M9", 390.584, 26.190],
-  ["M9", 390.584, 31.590], ["M9", 390.584, 36.990], ["M9", 390.584, 71.190], ["M9", 390.584, 76.590],
-  ["M9", 390.584, 81.990], ["M9", 390.584, 116.190], ["M9", 390.584, 121.590], ["M9", 390.584, 126.990],
-  ["M9", 390.584, 161.190], ["M9", 390.584, 166.590], ["M9", 390.584, 171.990], ["M9", 390.584, 206.190],
-  ["M9", 390.584, 211.590], ["M9", 390.584, 216.990], ["M9", 433.784, 26.190], ["M9", 433.784, 31.590],
-  ["M9", 433.784, 36.990], ["M9", 433.784, 71.190], ["M9", 433.784, 76.590], ["M9", 433.784, 81.990],
-  ["M9", 433.784, 116.190], ["M9", 433.784, 121.590], ["M9", 433.784, 126.990], ["M9", 433.784, 161.190],
-  ["M9", 433.784, 166.590], ["M9", 433.784, 171.990], ["M9", 433.784, 206.190], ["M9", 433.784, 211.590],
-  ["M9", 433.784, 216.990], ["M9", 476.984, 26.190], ["M9", 476.984, 31.590], ["M9", 476.984, 36.990],
-  ["M9", 476.984, 71.190], ["M9", 476.984, 76.590], ["M9", 476.984, 81.990], ["M9", 476.984, 116.190],
-  ["M9", 476.984, 121.590], ["M9", 476.984, 126.990], ["M9", 476.984, 161.190], ["M9", 476.984, 166.590],
-  ["M9", 476.984, 171.990], ["M9", 476.984, 206.190], ["M9", 476.984, 211.590], ["M9", 476.984, 216.990],
-  ["M9", 530.984, 26.190], ["M9", 530.984, 31.590], ["M9", 530.984, 36.990], ["M9", 520.184, 26.190],
-  ["M9", 520.184, 31.590], ["M9", 520.184, 36.990], ["M9", 530.984, 71.190], ["M9", 530.984, 76.590],
-  ["M9", 530.984, 81.990], ["M9", 520.184, 71.190], ["M9", 520.184, 76.590], ["M9", 520.184, 81.990],
-  ["M9", 530.984, 116.190], ["M9", 530.984, 121.590], ["M9", 530.984, 126.990], ["M9", 520.184, 116.190],
-  ["M9", 520.184, 121.590], ["M9", 520.184, 126.990], ["M9", 530.984, 161.190], ["M9", 530.984, 166.590],
-  ["M9", 530.984, 171.990], ["M9", 520.184, 161.190], ["M9", 520.184, 166.590], ["M9", 520.184, 171.990],
-  ["M9", 530.984, 206.190], ["M9", 530.984, 211.590], ["M9", 530.984, 216.990], ["M9", 520.184, 206.190],
-  ["M9", 520.184, 211.590], ["M9", 520.184, 216.990], ["M9", 574.184, 26.190], ["M9", 574.184, 31.590],
-  ["M9", 574.184, 36.990], ["M9", 563.384, 26.190], ["M9", 563.384, 31.590], ["M9", 563.384, 36.990],
-  ["M9", 574.184, 71.190], ["M9", 574.184, 76.590], ["M9", 574.184, 81.990], ["M9", 563.384, 71.190],
-  ["M9", 563.384, 76.590], ["M9", 563.384, 81.990], ["M9", 574.184, 116.190], ["M9", 574.184, 121.590],
-  ["M9", 574.184, 126.990], ["M9", 563.384, 116.190], ["M9", 563.384, 121.590], ["M9", 563.384, 126.990],
-  ["M9", 574.184, 161.190], ["M9", 574.184, 166.590], ["M9", 574.184, 171.990], ["M9", 563.384, 161.190],
-  ["M9", 563.384, 166.590], ["M9", 563.384, 171.990], ["M9", 574.184, 206.190], ["M9", 574.184, 211.590],
-  ["M9", 574.184, 216.990], ["M9", 563.384, 206.190], ["M9", 563.384, 211.590], ["M9", 563.384, 216.990],
-  ["M9", 617.384, 26.190], ["M9", 617.384, 31.590], ["M9", 617.384, 36.990], ["M9", 606.584, 26.190],
-  ["M9", 606.584, 31.590], ["M9", 606.584, 36.990], ["M9", 617.384, 71.190], ["M9", 617.384, 76.590],
-  ["M9", 617.384, 81.990], ["M9", 606.584, 71.190], ["M9", 606.584, 76.590], ["M9", 606.584, 81.990],
-  ["M9", 617.384, 116.190], ["M9", 617.384, 121.590], ["M9", 617.384, 126.990], ["M9", 606.584, 116.190],
-  ["M9", 606.584, 121.590], ["M9", 606.584, 126.990], ["M9", 617.384, 161.190], ["M9", 617.384, 166.590],
-  ["M9", 617.384, 171.990], ["M9", 606.584, 161.190], ["M9", 606.584, 166.590], ["M9", 606.584, 171.990],
-  ["M9", 617.384, 206.190], ["M9", 617.384, 211.590], ["M9", 617.384, 216.990], ["M9", 606.584, 206.190],
-  ["M9", 606.584, 211.590], ["M9", 606.584, 216.990],
+  ["M9", 12.584, 6.440], ["M9", 12.584, 11.840], ["M9", 12.584, 17.240], ["M9", 12.584, 50.440],
+  ["M9", 12.584, 55.840], ["M9", 12.584, 61.240], ["M9", 12.584, 94.440], ["M9", 12.584, 99.840],
+  ["M9", 12.584, 105.240], ["M9", 12.584, 138.440], ["M9", 12.584, 143.840], ["M9", 12.584, 149.240],
+  ["M9", 12.584, 182.440], ["M9", 12.584, 187.840], ["M9", 12.584, 193.240], ["M9", 12.584, 226.440],
+  ["M9", 12.584, 231.840], ["M9", 12.584, 237.240], ["M9", 55.784, 6.440], ["M9", 55.784, 11.840],
+  ["M9", 55.784, 17.240], ["M9", 55.784, 50.440], ["M9", 55.784, 55.840], ["M9", 55.784, 61.240],
+  ["M9", 55.784, 94.440], ["M9", 55.784, 99.840], ["M9", 55.784, 105.240], ["M9", 55.784, 138.440],
+  ["M9", 55.784, 143.840], ["M9", 55.784, 149.240], ["M9", 55.784, 182.440], ["M9", 55.784, 187.840],
+  ["M9", 55.784, 193.240], ["M9", 55.784, 226.440], ["M9", 55.784, 231.840], ["M9", 55.784, 237.240],
+  ["M9", 109.784, 6.440], ["M9", 109.784, 11.840], ["M9", 109.784, 17.240], ["M9", 98.984, 6.440],
+  ["M9", 98.984, 11.840], ["M9", 98.984, 17.240], ["M9", 109.784, 50.440], ["M9", 109.784, 55.840],
+  ["M9", 109.784, 61.240], ["M9", 98.984, 50.440], ["M9", 98.984, 55.840], ["M9", 98.984, 61.240],
+  ["M9", 109.784, 94.440], ["M9", 109.784, 99.840], ["M9", 109.784, 105.240], ["M9", 98.984, 94.440],
+  ["M9", 98.984, 99.840], ["M9", 98.984, 105.240], ["M9", 109.784, 138.440], ["M9", 109.784, 143.840],
+  ["M9", 109.784, 149.240], ["M9", 98.984, 138.440], ["M9", 98.984, 143.840], ["M9", 98.984, 149.240],
+  ["M9", 109.784, 182.440], ["M9", 109.784, 187.840], ["M9", 109.784, 193.240], ["M9", 98.984, 182.440],
+  ["M9", 98.984, 187.840], ["M9", 98.984, 193.240], ["M9", 109.784, 226.440], ["M9", 109.784, 231.840],
+  ["M9", 109.784, 237.240], ["M9", 98.984, 226.440], ["M9", 98.984, 231.840], ["M9", 98.984, 237.240],
+  ["M9", 152.984, 6.440], ["M9", 152.984, 11.840], ["M9", 152.984, 17.240], ["M9", 142.184, 6.440],
+  ["M9", 142.184, 11.840], ["M9", 142.184, 17.240], ["M9", 152.984, 50.440], ["M9", 152.984, 55.840],
+  ["M9", 152.984, 61.240], ["M9", 142.184, 50.440], ["M9", 142.184, 55.840], ["M9", 142.184, 61.240],
+  ["M9", 152.984, 94.440], ["M9", 152.984, 99.840], ["M9", 152.984, 105.240], ["M9", 142.184, 94.440],
+  ["M9", 142.184, 99.840], ["M9", 142.184, 105.240], ["M9", 152.984, 138.440], ["M9", 152.984, 143.840],
+  ["M9", 152.984, 149.240], ["M9", 142.184, 138.440], ["M9", 142.184, 143.840], ["M9", 142.184, 149.240],
+  ["M9", 152.984, 182.440], ["M9", 152.984, 187.840], ["M9", 152.984, 193.240], ["M9", 142.184, 182.440],
+  ["M9", 142.184, 187.840], ["M9", 142.184, 193.240], ["M9", 152.984, 226.440], ["M9", 152.984, 231.840],
+  ["M9", 152.984, 237.240], ["M9", 142.184, 226.440], ["M9", 142.184, 231.840], ["M9", 142.184, 237.240],
+  ["M9", 196.184, 6.440], ["M9", 196.184, 11.840], ["M9", 196.184, 17.240], ["M9", 185.384, 6.440],
+  ["M9", 185.384, 11.840], ["M9", 185.384, 17.240], ["M9", 196.184, 50.440], ["M9", 196.184, 55.840],
+  ["M9", 196.184, 61.240], ["M9", 185.384, 50.440], ["M9", 185.384, 55.840], ["M9", 185.384, 61.240],
+  ["M9", 196.184, 94.440], ["M9", 196.184, 99.840], ["M9", 196.184, 105.240], ["M9", 185.384, 94.440],
+  ["M9", 185.384, 99.840], ["M9", 185.384, 105.240], ["M9", 196.184, 138.440], ["M9", 196.184, 143.840],
+  ["M9", 196.184, 149.240], ["M9", 185.384, 138.440], ["M9", 185.384, 143.840], ["M9", 185.384, 149.240],
+  ["M9", 196.184, 182.440], ["M9", 196.184, 187.840], ["M9", 196.184, 193.240], ["M9", 185.384, 182.440],
+  ["M9", 185.384, 187.840], ["M9", 185.384, 193.240], ["M9", 196.184, 226.440], ["M9", 196.184, 231.840],
+  ["M9", 196.184, 237.240], ["M9", 185.384, 226.440], ["M9", 185.384, 231.840], ["M9", 185.384, 237.240],
+  ["M9", 239.384, 6.440], ["M9", 239.384, 11.840], ["M9", 239.384, 17.240], ["M9", 228.584, 6.440],
+  ["M9", 228.584, 11.840], ["M9", 228.584, 17.240], ["M9", 239.384, 50.440], ["M9", 239.384, 55.840],
+  ["M9", 239.384, 61.240], ["M9", 228.584, 50.440], ["M9", 228.584, 55.840], ["M9", 228.584, 61.240],
+  ["M9", 239.384, 94.440], ["M9", 239.384, 99.840], ["M9", 239.384, 105.240], ["M9", 228.584, 94.440],
+  ["M9", 228.584, 99.840], ["M9", 228.584, 105.240], ["M9", 239.384, 138.440], ["M9", 239.384, 143.840],
+  ["M9", 239.384, 149.240], ["M9", 228.584, 138.440], ["M9", 228.584, 143.840], ["M9", 228.584, 149.240],
+  ["M9", 239.384, 182.440], ["M9", 239.384, 187.840], ["M9", 239.384, 193.240], ["M9", 228.584, 182.440],
+  ["M9", 228.584, 187.840], ["M9", 228.584, 193.240], ["M9", 239.384, 226.440], ["M9", 239.384, 231.840],
+  ["M9", 239.384, 237.240], ["M9", 228.584, 226.440], ["M9", 228.584, 231.840], ["M9", 228.584, 237.240],
+  ["M9", 282.584, 6.440], ["M9", 282.584, 11.840], ["M9", 282.584, 17.240], ["M9", 271.784, 6.440],
+  ["M9", 271.784, 11.840], ["M9", 271.784, 17.240], ["M9", 282.584, 50.440], ["M9", 282.584, 55.840],
+  ["M9", 282.584, 61.240], ["M9", 271.784, 50.440], ["M9", 271.784, 55.840], ["M9", 271.784, 61.240],
+  ["M9", 282.584, 94.440], ["M9", 282.584, 99.840], ["M9", 282.584, 105.240], ["M9", 271.784, 94.440],
+  ["M9", 271.784, 99.840], ["M9", 271.784, 105.240], ["M9", 282.584, 138.440], ["M9", 282.584, 143.840],
+  ["M9", 282.584, 149.240], ["M9", 271.784, 138.440], ["M9", 271.784, 143.840], ["M9", 271.784, 149.240],
+  ["M9", 282.584, 182.440], ["M9", 282.584, 187.840], ["M9", 282.584, 193.240], ["M9", 271.784, 182.440],
+  ["M9", 271.784, 187.840], ["M9", 271.784, 193.240], ["M9", 282.584, 226.440], ["M9", 282.584, 231.840],
+  ["M9", 282.584, 237.240], ["M9", 271.784, 226.440], ["M9", 271.784, 231.840], ["M9", 271.784, 237.240],
+  ["M9", 325.784, 6.440], ["M9", 325.784, 11.840], ["M9", 325.784, 17.240], ["M9", 314.984, 6.440],
+  ["M9", 314.984, 11.840], ["M9", 314.984, 17.240], ["M9", 325.784, 50.440], ["M9", 325.784, 55.840],
+  ["M9", 325.784, 61.240], ["M9", 314.984, 50.440], ["M9", 314.984, 55.840], ["M9", 314.984, 61.240],
+  ["M9", 325.784, 94.440], ["M9", 325.784, 99.840], ["M9", 325.784, 105.240], ["M9", 314.984, 94.440],
+  ["M9", 314.984, 99.840], ["M9", 314.984, 105.240], ["M9", 325.784, 138.440], ["M9", 325.784, 143.840],
+  ["M9", 325.784, 149.240], ["M9", 314.984, 138.440], ["M9", 314.984, 143.840], ["M9", 314.984, 149.240],
+  ["M9", 325.784, 182.440], ["M9", 325.784, 187.840], ["M9", 325.784, 193.240], ["M9", 314.984, 182.440],
+  ["M9", 314.984, 187.840], ["M9", 314.984, 193.240], ["M9", 325.784, 226.440], ["M9", 325.784, 231.840],
+  ["M9", 325.784, 237.240], ["M9", 314.984, 226.440], ["M9", 314.984, 231.840], ["M9", 314.984, 237.240],
+  ["M9", 368.984, 6.440], ["M9", 368.984, 11.840], ["M9", 368.984, 17.240], ["M9", 358.184, 6.440],
+  ["M9", 358.184, 11.840], ["M9", 358.184, 17.240], ["M9", 368.984, 50.440], ["M9", 368.984, 55.840],
+  ["M9", 368.984, 61.240], ["M9", 358.184, 50.440], ["M9", 358.184, 55.840], ["M9", 358.184, 61.240],
+  ["M9", 368.984, 94.440], ["M9", 368.984, 99.840], ["M9", 368.984, 105.240], ["M9", 358.184, 94.440],
+  ["M9", 358.184, 99.840], ["M9", 358.184, 105.240], ["M9", 368.984, 138.440], ["M9", 368.984, 143.840],
+  ["M9", 368.984, 149.240], ["M9", 358.184, 138.440], ["M9", 358.184, 143.840], ["M9", 358.184, 149.240],
+  ["M9", 368.984, 182.440], ["M9", 368.984, 187.840], ["M9", 368.984, 193.240], ["M9", 358.184, 182.440],
+  ["M9", 358.184, 187.840], ["M9", 358.184, 193.240], ["M9", 368.984, 226.440], ["M9", 368.984, 231.840],
+  ["M9", 368.984, 237.240], ["M9", 358.184, 226.440], ["M9", 358.184, 231.840], ["M9", 358.184, 237.240],
+  ["M9", 412.184, 6.440], ["M9", 412.184, 11.840], ["M9", 412.184, 17.240], ["M9", 412.184, 50.440],
+  ["M9", 412.184, 55.840], ["M9", 412.184, 61.240], ["M9", 412.184, 94.440], ["M9", 412.184, 99.840],
+  ["M9", 412.184, 105.240], ["M9", 412.184, 138.440], ["M9", 412.184, 143.840], ["M9", 412.184, 149.240],
+  ["M9", 412.184, 182.440], ["M9", 412.184, 187.840], ["M9", 412.184, 193.240], ["M9", 412.184, 226.440],
+  ["M9", 412.184, 231.840], ["M9", 412.184, 237.240], ["M9", 455.384, 6.440], ["M9", 455.384, 11.840],
+  ["M9", 455.384, 17.240], ["M9", 455.384, 50.440], ["M9", 455.384, 55.840], ["M9", 455.384, 61.240],
+  ["M9", 455.384, 94.440], ["M9", 455.384, 99.840], ["M9", 455.384, 105.240], ["M9", 455.384, 138.440],
+  ["M9", 455.384, 143.840], ["M9", 455.384, 149.240], ["M9", 455.384, 182.440], ["M9", 455.384, 187.840],
+  ["M9", 455.384, 193.240], ["M9", 455.384, 226.440], ["M9", 455.384, 231.840], ["M9", 455.384, 237.240],
+  ["M9", 498.584, 6.440], ["M9", 498.584, 11.840], ["M9", 498.584, 17.240], ["M9", 498.584, 50.440],
+  ["M9", 498.584, 55.840], ["M9", 498.584, 61.240], ["M9", 498.584, 94.440], ["M9", 498.584, 99.840],
+  ["M9", 498.584, 105.240], ["M9", 498.584, 138.440], ["M9", 498.584, 143.840], ["M9", 498.584, 149.240],
+  ["M9", 498.584, 182.440], ["M9", 498.584, 187.840], ["M9", 498.584, 193.240], ["M9", 498.584, 226.440],
+  ["M9", 498.584, 231.840], ["M9", 498.584, 237.240], ["M9", 541.784, 6.440], ["M9", 541.784, 11.840],
+  ["M9", 541.784, 17.240], ["M9", 541.784, 50.440], ["M9", 541.784, 55.840], ["M9", 541.784, 61.240],
+  ["M9", 541.784, 94.440], ["M9", 541.784, 99.840], ["M9", 541.784, 105.240], ["M9", 541.784, 138.440],
+  ["M9", 541.784, 143.840], ["M9", 541.784, 149.240], ["M9", 541.784, 182.440], ["M9", 541.784, 187.840],
+  ["M9", 541.784, 193.240], ["M9", 541.784, 226.440], ["M9", 541.784, 231.840], ["M9", 541.784, 237.240],
+  ["M9", 584.984, 6.440], ["M9", 584.984, 11.840], ["M9", 584.984, 17.240], ["M9", 584.984, 50.440],
+  ["M9", 584.984, 55.840], ["M9", 584.984, 61.240], ["M9", 584.984, 94.440], ["M9", 584.984, 99.840],
+  ["M9", 584.984, 105.240], ["M9", 584.984, 138.440], ["M9", 584.984, 143.840], ["M9", 584.984, 149.240],
+  ["M9", 584.984, 182.440], ["M9", 584.984, 187.840], ["M9", 584.984, 193.240], ["M9", 584.984, 226.440],
+  ["M9", 584.984, 231.840], ["M9", 584.984, 237.240], ["M9", 628.184, 6.440], ["M9", 628.184, 11.840],
+  ["M9", 628.184, 17.240], ["M9", 628.184, 50.440], ["M9", 628.184, 55.840], ["M9", 628.184, 61.240],
+  ["M9", 628.184, 94.440], ["M9", 628.184, 99.840], ["M9", 628.184, 105.240], ["M9", 628.184, 138.440],
+  ["M9", 628.184, 143.840], ["M9", 628.184, 149.240], ["M9", 628.184, 182.440], ["M9", 628.184, 187.840],
+  ["M9", 628.184, 193.240], ["M9", 628.184, 226.440], ["M9", 628.184, 231.840], ["M9", 628.184, 237.240]
 ]
 sources.VSS = [
-  ["M9", 50.384, 48.690], ["M9", 50.384, 54.090], ["M9", 50.384, 59.490], ["M9", 50.384, 93.690],
-  ["M9", 50.384, 99.090], ["M9", 50.384, 104.490], ["M9", 50.384, 138.690], ["M9", 50.384, 144.090],
-  ["M9", 50.384, 149.490], ["M9", 50.384, 183.690], ["M9", 50.384, 189.090], ["M9", 50.384, 194.490],
-  ["M9", 50.384, 228.690], ["M9", 50.384, 234.090], ["M9", 50.384, 239.490], ["M9", 104.384, 48.690],
-  ["M9", 104.384, 54.090], ["M9", 104.384, 59.490], ["M9", 93.584, 48.690], ["M9", 93.584, 54.090],
-  ["M9", 93.584, 59.490], ["M9", 104.384, 93.690], ["M9", 104.384, 99.090], ["M9", 104.384, 104.490],
-  ["M9", 93.584, 93.690], ["M9", 93.584, 99.090], ["M9", 93.584, 104.490], ["M9", 104.384, 138.690],
-  ["M9", 104.384, 144.090], ["M9", 104.384, 149.490], ["M9", 93.584, 138.690], ["M9", 93.584, 144.090],
-  ["M9", 93.584, 149.490], ["M9", 104.384, 183.690], ["M9", 104.384, 189.090], ["M9", 104.384, 194.490],
-  ["M9", 93.584, 183.690], ["M9", 93.584, 189.090], ["M9", 93.584, 194.490], ["M9", 104.384, 228.690],
-  ["M9", 104.384, 234.090], ["M9", 104.384, 239.490], ["M9", 93.584, 228.690], ["M9", 93.584, 234.090],
-  ["M9", 93.584, 239.490], ["M9", 147.584, 48.690], ["M9", 147.584, 54.090], ["M9", 147.584, 59.490],
-  ["M9", 136.784, 48.690], ["M9", 136.784, 54.090], ["M9", 136.784, 59.490], ["M9", 147.584, 93.690],
-  ["M9", 147.584, 99.090], ["M9", 147.584, 104.490], ["M9", 136.784, 93.690], ["M9", 136.784, 99.090],
-  ["M9", 136.784, 104.490], ["M9", 147.584, 138.690], ["M9", 147.584, 144.090], ["M9", 147.584, 149.490],
-  ["M9", 136.784, 138.690], ["M9", 136.784, 144.090], ["M9", 136.784, 149.490], ["M9", 147.584, 183.690],
-  ["M9", 147.584, 189.090], ["M9", 147.584, 194.490], ["M9", 136.784, 183.690], ["M9", 136.784, 189.090],
-  ["M9", 136.784, 194.490], ["M9", 147.584, 228.690], ["M9", 147.584, 234.090], ["M9", 147.584, 239.490],
-  ["M9", 136.784, 228.690], ["M9", 136.784, 234.090], ["M9", 136.784, 239.490], ["M9", 190.784, 48.690],
-  ["M9", 190.784, 54.090], ["M9", 190.784, 59.490], ["M9", 179.984, 48.690], ["M9", 179.984, 54.090],
-  ["M9", 179.984, 59.490], ["M9", 190.784, 93.690], ["M9", 190.784, 99.090], ["M9", 190.784, 104.490],
-  ["M9", 179.984, 93.690], ["M9", 179.984, 99.090], ["M9", 179.984, 104.490], ["M9", 190.784, 138.690],
-  ["M9", 190.784, 144.090], ["M9", 190.784, 149.490], ["M9", 179.984, 138.690], ["M9", 179.984, 144.090],
-  ["M9", 179.984, 149.490], ["M9", 190.784, 183.690], ["M9", 190.784, 189.090], ["M9", 190.784, 194.490],
-  ["M9", 179.984, 183.690], ["M9", 179.984, 189.090], ["M9", 179.984, 194.490], ["M9", 190.784, 228.690],
-  ["M9", 190.784, 234.090], ["M9", 190.784, 239.490], ["M9", 179.984, 228.690], ["M9", 179.984, 234.090],
-  ["M9", 179.984, 239.490], ["M9", 233.984, 48.690], ["M9", 233.984, 54.090], ["M9", 233.984, 59.490],
-  ["M9", 233.984, 93.690], ["M9", 233.984, 99.090], ["M9", 233.984, 104.490], ["M9", 233.984, 138.690],
-  ["M9", 233.984, 144.090], ["M9", 233.984, 149.490], ["M9", 233.984, 183.690], ["M9", 233.984, 189.090],
-  ["M9", 233.984, 194.490], ["M9", 233.984, 228.690], ["M9", 233.984, 234.090], ["M9", 233.984, 239.490],
-  ["M9", 277.184, 48.690], ["M9", 277.184, 54.090], ["M9", 277.184, 59.490], ["M9", 277.184, 93.690],
-  ["M9", 277.184, 99.090], ["M9", 277.184, 104.490], ["M9", 277.184, 138.690], ["M9", 277.184, 144.090],
-  ["M9", 277.184, 149.490], ["M9", 277.184, 183.690], ["M9", 277.184, 189.090], ["M9", 277.184, 194.490],
-  ["M9", 277.184, 228.690], ["M9", 277.184, 234.090], ["M9", 277.184, 239.490], ["M9", 320.384, 48.690],
-  ["M9", 320.384, 54.090], ["M9", 320.384, 59.490], ["M9", 320.384, 93.690], ["M9", 320.384, 99.090],
-  ["M9", 320.384, 104.490], ["M9", 320.384, 138.690], ["M9", 320.384, 144.090], ["M9", 320.384, 149.490],
-  ["M9", 320.384, 183.690], ["M9", 320.384, 189.090], ["M9", 320.384, 194.490], ["M9", 320.384, 228.690],
-  ["M9", 320.384, 234.090], ["M9", 320.384, 239.490], ["M9", 374.384, 48.690], ["M9", 374.384, 54.090],
-  ["M9", 374.384, 59.490], ["M9", 363.584, 48.690], ["M9", 363.584, 54.090], ["M9", 363.584, 59.490],
-  ["M9", 374.384, 93.690], ["M9", 374.384, 99.090], ["M9", 374.384, 104.490], ["M9", 363.584, 93.690],
-  ["M9", 363.584, 99.090], ["M9", 363.584, 104.490], ["M9", 374.384, 138.690], ["M9", 374.384, 144.090],
-  ["M9", 374.384, 149.490], ["M9", 363.584, 138.690], ["M9", 363.584, 144.090], ["M9", 363.584, 149.490],
-  ["M9", 374.384, 183.690], ["M9", 374.384, 189.090], ["M9", 374.384, 194.490], ["M9", 363.584, 183.690],
-  ["M9", 363.584, 189.090], ["M9", 363.584, 194.490], ["M9", 374.384, 228.690], ["M9", 374.384, 234.090],
-  ["M9", 374.384, 239.490], ["M9", 363.584, 228.690], ["M9", 363.584, 234.090], ["M9", 363.584, 239.490],
-  ["M9", 417.584, 48.690], ["M9", 417.584, 54.090], ["M9", 417.584, 59.490], ["M9", 406.784, 48.690],
-  ["M9", 406.784, 54.090], ["M9", 406.784, 59.490], ["M9", 417.584, 93.690], ["M9", 417.584, 99.090],
-  ["M9", 417.584, 104.490], ["M9", 406.784, 93.690], ["M9", 406.784, 99.090], ["M9", 406.784, 104.490],
-  ["M9", 417.584, 138.690], ["M9", 417.584, 144.090], ["M9", 417.584, 149.490], ["M9", 406.784, 138.690],
-  ["M9", 406.784, 144.090], ["M9", 406.784, 149.490], ["M9", 417.584, 183.690], ["M9", 417.584, 189.090],
-  ["M9", 417.584, 194.490], ["M9", 406.784, 183.690], ["M9", 406.784, 189.090], ["M9", 406.784, 194.490],
-  ["M9", 417.584, 228.690], ["M9", 417.584, 234.090], ["M9", 417.584, 239.490], ["M9", 406.784, 228.690],
-  ["M9", 406.784, 234.090], ["M9", 406.784, 239.490], ["M9", 460.784, 48.690], ["M9", 460.784, 54.090],
-  ["M9", 460.784, 59.490], ["M9", 449.984, 48.690], ["M9", 449.984, 54.090], ["M9", 449.984, 59.490],
-  ["M9", 460.784, 93.690], ["M9", 460.784, 99.090], ["M9", 460.784, 104.490], ["M9", 449.984, 93.690],
-  ["M9", 449.984, 99.090], ["M9", 449.984, 104.490], ["M9", 460.784, 138.690], ["M9", 460.784, 144.090],
-  ["M9", 460.784, 149.490], ["M9", 449.984, 138.690], ["M9", 449.984, 144.090], ["M9", 449.984, 149.490],
-  ["M9", 460.784, 183.690], ["M9", 460.784, 189.090], ["M9", 460.784, 194.490], ["M9", 449.984, 183.690],
-  ["M9", 449.984, 189.090], ["M9", 449.984, 194.490], ["M9", 460.784, 228.690], ["M9", 460.784, 234.090],
-  ["M9", 460.784, 239.490], ["M9", 449.984, 228.690], ["M9", 449.984, 234.090], ["M9", 449.984, 239.490],
-  ["M9", 503.984, 48.690], ["M9", 503.984, 54.090], ["M9", 503.984, 59.490], ["M9", 503.984, 93.690],
-  ["M9", 503.984, 99.090], ["M9", 503.984, 104.490], ["M9", 503.984, 138.690], ["M9", 503.984, 144.090],
-  ["M9", 503.984, 149.490], ["M9", 503.984, 183.690], ["M9", 503.984, 189.090], ["M9", 503.984, 194.490],
-  ["M9", 503.984, 228.690], ["M9", 503.984, 234.090], ["M9", 503.984, 239.490], ["M9", 547.184, 48.690],
-  ["M9", 547.184, 54.090], ["M9", 547.184, 59.490], ["M9", 547.184, 93.690], ["M9", 547.184, 99.090],
-  ["M9", 547.184, 104.490], ["M9", 547.184, 138.690], ["M9", 547.184, 144.090], ["M9", 547.184, 149.490],
-  ["M9", 547.184, 183.690], ["M9", 547.184, 189.090], ["M9", 547.184, 194.490], ["M9", 547.184, 228.690],
-  ["M9", 547.184, 234.090], ["M9", 547.184, 239.490], ["M9", 590.384, 48.690], ["M9", 590.384, 54.090],
-  ["M9", 590.384, 59.490], ["M9", 590.384, 93.690], ["M9", 590.384, 99.090], ["M9", 590.384, 104.490],
-  ["M9", 590.384, 138.690], ["M9", 590.384, 144.090], ["M9", 590.384, 149.490], ["M9", 590.384, 183.690],
-  ["M9", 590.384, 189.090], ["M9", 590.384, 194.490], ["M9", 590.384, 228.690], ["M9", 590.384, 234.090],
-  ["M9", 590.384, 239.490], ["M9", 644.384, 48.690], ["M9", 644.384, 54.090], ["M9", 644.384, 59.490],
-  ["M9", 633.584, 48.690], ["M9", 633.584, 54.090], ["M9", 633.584, 59.490], ["M9", 644.384, 93.690],
-  ["M9", 644.384, 99.090], ["M9", 644.384, 104.490], ["M9", 633.584, 93.690], ["M9", 633.584, 99.090],
-  ["M9", 633.584, 104.490], ["M9", 644.384, 138.690], ["M9", 644.384, 144.090], ["M9", 644.384, 149.490],
-  ["M9", 633.584, 138.690], ["M9", 633.584, 144.090], ["M9", 633.584, 149.490], ["M9", 644.384, 183.690],
-  ["M9", 644.384, 189.090], ["M9", 644.384, 194.490], ["M9", 633.584, 183.690], ["M9", 633.584, 189.090],
-  ["M9", 633.584, 194.490], ["M9", 644.384, 228.690], ["M9", 644.384, 234.090], ["M9", 644.384, 239.490],
-  ["M9", 633.584, 228.690], ["M9", 633.584, 234.090], ["M9", 633.584, 239.490],
+  ["M9", 39.584, 28.440], ["M9", 39.584, 33.840], ["M9", 39.584, 39.240], ["M9", 28.784, 28.440],
+  ["M9", 28.784, 33.840], ["M9", 28.784, 39.240], ["M9", 39.584, 72.440], ["M9", 39.584, 77.840],
+  ["M9", 39.584, 83.240], ["M9", 28.784, 72.440], ["M9", 28.784, 77.840], ["M9", 28.784, 83.240],
+  ["M9", 39.584, 116.440], ["M9", 39.584, 121.840], ["M9", 39.584, 127.240], ["M9", 28.784, 116.440],
+  ["M9", 28.784, 121.840], ["M9", 28.784, 127.240], ["M9", 39.584, 160.440], ["M9", 39.584, 165.840],
+  ["M9", 39.584, 171.240], ["M9", 28.784, 160.440], ["M9", 28.784, 165.840], ["M9", 28.784, 171.240],
+  ["M9", 39.584, 204.440], ["M9", 39.584, 209.840], ["M9", 39.584, 215.240], ["M9", 28.784, 204.440],
+  ["M9", 28.784, 209.840], ["M9", 28.784, 215.240], ["M9", 39.584, 248.440], ["M9", 39.584, 253.840],
+  ["M9", 39.584, 259.240], ["M9", 28.784, 248.440], ["M9", 28.784, 253.840], ["M9", 28.784, 259.240],
+  ["M9", 82.784, 28.440], ["M9", 82.784, 33.840], ["M9", 82.784, 39.240], ["M9", 82.784, 72.440],
+  ["M9", 82.784, 77.840], ["M9", 82.784, 83.240], ["M9", 82.784, 116.440], ["M9", 82.784, 121.840],
+  ["M9", 82.784, 127.240], ["M9", 82.784, 160.440], ["M9", 82.784, 165.840], ["M9", 82.784, 171.240],
+  ["M9", 82.784, 204.440], ["M9", 82.784, 209.840], ["M9", 82.784, 215.240], ["M9", 82.784, 248.440],
+  ["M9", 82.784, 253.840], ["M9", 82.784, 259.240], ["M9", 125.984, 28.440], ["M9", 125.984, 33.840],
+  ["M9", 125.984, 39.240], ["M9", 125.984, 72.440], ["M9", 125.984, 77.840], ["M9", 125.984, 83.240],
+  ["M9", 125.984, 116.440], ["M9", 125.984, 121.840], ["M9", 125.984, 127.240], ["M9", 125.984, 160.440],
+  ["M9", 125.984, 165.840], ["M9", 125.984, 171.240], ["M9", 125.984, 204.440], ["M9", 125.984, 209.840],
+  ["M9", 125.984, 215.240], ["M9", 125.984, 248.440], ["M9", 125.984, 253.840], ["M9", 125.984, 259.240],
+  ["M9", 169.184, 28.440], ["M9", 169.184, 33.840], ["M9", 169.184, 39.240], ["M9", 169.184, 72.440],
+  ["M9", 169.184, 77.840], ["M9", 169.184, 83.240], ["M9", 169.184, 116.440], ["M9", 169.184, 121.840],
+  ["M9", 169.184, 127.240], ["M9", 169.184, 160.440], ["M9", 169.184, 165.840], ["M9", 169.184, 171.240],
+  ["M9", 169.184, 204.440], ["M9", 169.184, 209.840], ["M9", 169.184, 215.240], ["M9", 169.184, 248.440],
+  ["M9", 169.184, 253.840], ["M9", 169.184, 259.240], ["M9", 212.384, 28.440], ["M9", 212.384, 33.840],
+  ["M9", 212.384, 39.240], ["M9", 212.384, 72.440], ["M9", 212.384, 77.840], ["M9", 212.384, 83.240],
+  ["M9", 212.384, 116.440], ["M9", 212.384, 121.840], ["M9", 212.384, 127.240], ["M9", 212.384, 160.440],
+  ["M9", 212.384, 165.840], ["M9", 212.384, 171.240], ["M9", 212.384, 204.440], ["M9", 212.384, 209.840],
+  ["M9", 212.384, 215.240], ["M9", 212.384, 248.440], ["M9", 212.384, 253.840], ["M9", 212.384, 259.240],
+  ["M9", 255.584, 28.440], ["M9", 255.584, 33.840], ["M9", 255.584, 39.240], ["M9", 255.584, 72.440],
+  ["M9", 255.584, 77.840], ["M9", 255.584, 83.240], ["M9", 255.584, 116.440], ["M9", 255.584, 121.840],
+  ["M9", 255.584, 127.240], ["M9", 255.584, 160.440], ["M9", 255.584, 165.840], ["M9", 255.584, 171.240],
+  ["M9", 255.584, 204.440], ["M9", 255.584, 209.840], ["M9", 255.584, 215.240], ["M9", 255.584, 248.440],
+  ["M9", 255.584, 253.840], ["M9", 255.584, 259.240], ["M9", 298.784, 28.440], ["M9", 298.784, 33.840],
+  ["M9", 298.784, 39.240], ["M9", 298.784, 72.440], ["M9", 298.784, 77.840], ["M9", 298.784, 83.240],
+  ["M9", 298.784, 116.440], ["M9", 298.784, 121.840], ["M9", 298.784, 127.240], ["M9", 298.784, 160.440],
+  ["M9", 298.784, 165.840], ["M9", 298.784, 171.240], ["M9", 298.784, 204.440], ["M9", 298.784, 209.840],
+  ["M9", 298.784, 215.240], ["M9", 298.784, 248.440], ["M9", 298.784, 253.840], ["M9", 298.784, 259.240],
+  ["M9", 341.984, 28.440], ["M9", 341.984, 33.840], ["M9", 341.984, 39.240], ["M9", 341.984, 72.440],
+  ["M9", 341.984, 77.840], ["M9", 341.984, 83.240], ["M9", 341.984, 116.440], ["M9", 341.984, 121.840],
+  ["M9", 341.984, 127.240], ["M9", 341.984, 160.440], ["M9", 341.984, 165.840], ["M9", 341.984, 171.240],
+  ["M9", 341.984, 204.440], ["M9", 341.984, 209.840], ["M9", 341.984, 215.240], ["M9", 341.984, 248.440],
+  ["M9", 341.984, 253.840], ["M9", 341.984, 259.240], ["M9", 395.984, 28.440], ["M9", 395.984, 33.840],
+  ["M9", 395.984, 39.240], ["M9", 385.184, 28.440], ["M9", 385.184, 33.840], ["M9", 385.184, 39.240],
+  ["M9", 395.984, 72.440], ["M9", 395.984, 77.840], ["M9", 395.984, 83.240], ["M9", 385.184, 72.440],
+  ["M9", 385.184, 77.840], ["M9", 385.184, 83.240], ["M9", 395.984, 116.440], ["M9", 395.984, 121.840],
+  ["M9", 395.984, 127.240], ["M9", 385.184, 116.440], ["M9", 385.184, 121.840], ["M9", 385.184, 127.240],
+  ["M9", 395.984, 160.440], ["M9", 395.984, 165.840], ["M9", 395.984, 171.240], ["M9", 385.184, 160.440],
+  ["M9", 385.184, 165.840], ["M9", 385.184, 171.240], ["M9", 395.984, 204.440], ["M9", 395.984, 209.840],
+  ["M9", 395.984, 215.240], ["M9", 385.184, 204.440], ["M9", 385.184, 209.840], ["M9", 385.184, 215.240],
+  ["M9", 395.984, 248.440], ["M9", 395.984, 253.840], ["M9", 395.984, 259.240], ["M9", 385.184, 248.440],
+  ["M9", 385.184, 253.840], ["M9", 385.184, 259.240], ["M9", 439.184, 28.440], ["M9", 439.184, 33.840],
+  ["M9", 439.184, 39.240], ["M9", 428.384, 28.440], ["M9", 428.384, 33.840], ["M9", 428.384, 39.240],
+  ["M9", 439.184, 72.440], ["M9", 439.184, 77.840], ["M9", 439.184, 83.240], ["M9", 428.384, 72.440],
+  ["M9", 428.384, 77.840], ["M9", 428.384, 83.240], ["M9", 439.184, 116.440], ["M9", 439.184, 121.840],
+  ["M9", 439.184, 127.240], ["M9", 428.384, 116.440], ["M9", 428.384, 121.840], ["M9", 428.384, 127.240],
+  ["M9", 439.184, 160.440], ["M9", 439.184, 165.840], ["M9", 439.184, 171.240], ["M9", 428.384, 160.440],
+  ["M9", 428.384, 165.840], ["M9", 428.384, 171.240], ["M9", 439.184, 204.440], ["M9", 439.184, 209.840],
+  ["M9", 439.184, 215.240], ["M9", 428.384, 204.440], ["M9", 428.384, 209.840], ["M9", 428.384, 215.240],
+  ["M9", 439.184, 248.440], ["M9", 439.184, 253.840], ["M9", 439.184, 259.240], ["M9", 428.384, 248.440],
+  ["M9", 428.384, 253.840], ["M9", 428.384, 259.240], ["M9", 482.384, 28.440], ["M9", 482.384, 33.840],
+  ["M9", 482.384, 39.240], ["M9", 471.584, 28.440], ["M9", 471.584, 33.840], ["M9", 471.584, 39.240],
+  ["M9", 482.384, 72.440], ["M9", 482.384, 77.840], ["M9", 482.384, 83.240], ["M9", 471.584, 72.440],
+  ["M9", 471.584, 77.840], ["M9", 471.584, 83.240], ["M9", 482.384, 116.440], ["M9", 482.384, 121.840],
+  ["M9", 482.384, 127.240], ["M9", 471.584, 116.440], ["M9", 471.584, 121.840], ["M9", 471.584, 127.240],
+  ["M9", 482.384, 160.440], ["M9", 482.384, 165.840], ["M9", 482.384, 171.240], ["M9", 471.584, 160.440],
+  ["M9", 471.584, 165.840], ["M9", 471.584, 171.240], ["M9", 482.384, 204.440], ["M9", 482.384, 209.840],
+  ["M9", 482.384, 215.240], ["M9", 471.584, 204.440], ["M9", 471.584, 209.840], ["M9", 471.584, 215.240],
+  ["M9", 482.384, 248.440], ["M9", 482.384, 253.840], ["M9", 482.384, 259.240], ["M9", 471.584, 248.440],
+  ["M9", 471.584, 253.840], ["M9", 471.584, 259.240], ["M9", 525.584, 28.440], ["M9", 525.584, 33.840],
+  ["M9", 525.584, 39.240], ["M9", 514.784, 28.440], ["M9", 514.784, 33.840], ["M9", 514.784, 39.240],
+  ["M9", 525.584, 72.440], ["M9", 525.584, 77.840], ["M9", 525.584, 83.240], ["M9", 514.784, 72.440],
+  ["M9", 514.784, 77.840], ["M9", 514.784, 83.240], ["M9", 525.584, 116.440], ["M9", 525.584, 121.840],
+  ["M9", 525.584, 127.240], ["M9", 514.784, 116.440], ["M9", 514.784, 121.840], ["M9", 514.784, 127.240],
+  ["M9", 525.584, 160.440], ["M9", 525.584, 165.840], ["M9", 525.584, 171.240], ["M9", 514.784, 160.440],
+  ["M9", 514.784, 165.840], ["M9", 514.784, 171.240], ["M9", 525.584, 204.440], ["M9", 525.584, 209.840],
+  ["M9", 525.584, 215.240], ["M9", 514.784, 204.440], ["M9", 514.784, 209.840], ["M9", 514.784, 215.240],
+  ["M9", 525.584, 248.440], ["M9", 525.584, 253.840], ["M9", 525.584, 259.240], ["M9", 514.784, 248.440],
+  ["M9", 514.784, 253.840], ["M9", 514.784, 259.240], ["M9", 568.784, 28.440], ["M9", 568.784, 33.840],
+  ["M9", 568.784, 39.240], ["M9", 557.984, 28.440], ["M9", 557.984, 33.840], ["M9", 557.984, 39.240],
+  ["M9", 568.784, 72.440], ["M9", 568.784, 77.840], ["M9", 568.784, 83.240], ["M9", 557.984, 72.440],
+  ["M9", 557.984, 77.840], ["M9", 557.984, 83.240], ["M9", 568.784, 116.440], ["M9", 568.784, 121.840],
+  ["M9", 568.784, 127.240], ["M9", 557.984, 116.440], ["M9", 557.984, 121.840], ["M9", 557.984, 127.240],
+  ["M9", 568.784, 160.440], ["M9", 568.784, 165.840], ["M9", 568.784, 171.240], ["M9", 557.984, 160.440],
+  ["M9", 557.984, 165.840], ["M9", 557.984, 171.240], ["M9", 568.784, 204.440], ["M9", 568.784, 209.840],
+  ["M9", 568.784, 215.240], ["M9", 557.984, 204.440], ["M9", 557.984, 209.840], ["M9", 557.984, 215.240],
+  ["M9", 568.784, 248.440], ["M9", 568.784, 253.840], ["M9", 568.784, 259.240], ["M9", 557.984, 248.440],
+  ["M9", 557.984, 253.840], ["M9", 557.984, 259.240], ["M9", 611.984, 28.440], ["M9", 611.984, 33.840],
+  ["M9", 611.984, 39.240], ["M9", 601.184, 28.440], ["M9", 601.184, 33.840], ["M9", 601.184, 39.240],
+  ["M9", 611.984, 72.440], ["M9", 611.984, 77.840], ["M9", 611.984, 83.240], ["M9", 601.184, 72.440],
+  ["M9", 601.184, 77.840], ["M9", 601.184, 83.240], ["M9", 611.984, 116.440], ["M9", 611.984, 121.840],
+  ["M9", 611.984, 127.240], ["M9", 601.184, 116.440], ["M9", 601.184, 121.840], ["M9", 601.184, 127.240],
+  ["M9", 611.984, 160.440], ["M9", 611.984, 165.840], ["M9", 611.984, 171.240], ["M9", 601.184, 160.440],
+  ["M9", 601.184, 165.840], ["M9", 601.184, 171.240], ["M9", 611.984, 204.440], ["M9", 611.984, 209.840],
+  ["M9", 611.984, 215.240], ["M9", 601.184, 204.440], ["M9", 601.184, 209.840], ["M9", 601.184, 215.240],
+  ["M9", 611.984, 248.440], ["M9", 611.984, 253.840], ["M9", 611.984, 259.240], ["M9", 601.184, 248.440],
+  ["M9", 601.184, 253.840], ["M9", 601.184, 259.240], ["M9", 655.184, 28.440], ["M9", 655.184, 33.840],
+  ["M9", 655.184, 39.240], ["M9", 644.384, 28.440], ["M9", 644.384, 33.840], ["M9", 644.384, 39.240],
+  ["M9", 655.184, 72.440], ["M9", 655.184, 77.840], ["M9", 655.184, 83.240], ["M9", 644.384, 72.440],
+  ["M9", 644.384, 77.840], ["M9", 644.384, 83.240], ["M9", 655.184, 116.440], ["M9", 655.184, 121.840],
+  ["M9", 655.184, 127.240], ["M9", 644.384, 116.440], ["M9", 644.384, 121.840], ["M9", 644.384, 127.240],
+  ["M9", 655.184, 160.440], ["M9", 655.184, 165.840], ["M9", 655.184, 171.240], ["M9", 644.384, 160.440],
+  ["M9", 644.384, 165.840], ["M9", 644.384, 171.240], ["M9", 655.184, 204.440], ["M9", 655.184, 209.840],
+  ["M9", 655.184, 215.240], ["M9", 644.384, 204.440], ["M9", 644.384, 209.840], ["M9", 644.384, 215.240],
+  ["M9", 655.184, 248.440], ["M9", 655.184, 253.840], ["M9", 655.184, 259.240], ["M9", 644.384, 248.440],
+  ["M9", 644.384, 253.840], ["M9", 644.384, 259.240]
 ]
 
 [[inserted]]

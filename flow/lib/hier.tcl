@@ -242,8 +242,9 @@ proc supply_feed_points {net_name layer_name bump_pitch bump_size offset} {
   if {[llength $straps] == 0} {
     utl::error FLW 64 "$net_name has no $layer_name straps"
   }
-  set columns [expr {int(($die_width - $bump_size) / $bump_pitch)}]
-  set rows [expr {int(($die_height - $bump_size) / $bump_pitch)}]
+  # the two rails' bumps interleave half a pitch apart, and both lattices must fit on the die
+  set columns [expr {int(($die_width - $bump_size - $bump_pitch / 2.0) / $bump_pitch) + 1}]
+  set rows [expr {int(($die_height - $bump_size - $bump_pitch / 2.0) / $bump_pitch) + 1}]
   set x0 [expr {($die_width - ($columns - 1) * $bump_pitch) / 2.0 + $offset - $bump_pitch / 4.0}]
   set y0 [expr {($die_height - ($rows - 1) * $bump_pitch) / 2.0 + $offset - $bump_pitch / 4.0}]
   set points {}

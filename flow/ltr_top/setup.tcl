@@ -57,7 +57,7 @@ set tap_distance 25
 
 # power mesh
 set supply_pin_layer M6
-set bump_pitch 45.0
+set bump_pitch 44.0
 set bump_size 16.0
 
 # scan
