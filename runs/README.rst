@@ -196,3 +196,62 @@ build folder of each run is under ``build/`` and is not committed, so the commit
      - 0
      - 25,707 placed cells, 3,901 um2; gatesim passes, record misses one bench figure
      - `slice sign-off <slice-signoff.rst>`_
+   * - top-fix4
+     - 7134f59
+     - top
+     - layout with the hold repair changed (flow figures)
+     - +0.035
+     - 0
+     - +0.005
+     - 0
+     -
+     - 10,018 hold buffers, was 23,254
+     - `top sign-off <top-signoff.rst>`_
+
+   * - ir-1
+     - 7134f59
+     - top
+     - own IR check (make check-ir-top) on the first grid
+     -
+     -
+     -
+     -
+     -
+     - VDD 4.37%, VSS 4.06% against 2.5%
+     - `top power grid <top-power-grid.rst>`_
+
+   * - ir-2
+     - 39a150b
+     - top
+     - own IR check on the grid with denser M8 and the full bump lattice
+     -
+     -
+     -
+     -
+     -
+     - VDD 1.92%, VSS 1.58%
+     - `top power grid <top-power-grid.rst>`_
+
+   * - flat-4
+     - 39a150b
+     - both, flat
+     - flat timing of the top with the new grid and hold repair
+     - func SS +0.046, FF +0.279
+     -
+     - +0.009 (SS), +0.005 (FF)
+     -
+     -
+     - 55,873 registers
+     - `top sign-off <top-signoff.rst>`_
+
+   * - mutants-seed2-2
+     - 8c3f0fb
+     - top
+     - sign-off mutants, --seed 2, default draw, slice bench and mutants
+     -
+     -
+     -
+     -
+     -
+     - seed 2: 27 of 30; default: 29 of 30; slice 29 of 30
+     - `mutants <mutants-top-1.rst>`_
