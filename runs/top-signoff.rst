@@ -85,3 +85,17 @@ hold +0.010 ns, with 23,535 hold buffers, 18,026 of them on scan inputs (SI) of 
 
 Not run on the rebuilt top: the exceptions audit, gatesim, power, IR drop, DRC and LVS, which wait for the next whole
 run.
+
+Hold buffers
+------------
+
+Of the 23,254 hold buffers in the top rebuilt for top-fix3, 16,113 stood on scan inputs (SI) of the chains. Before
+the tree, 8,100 of the 17,600 scan links already met hold by 5 to 15 ps, and the router's hold repair also padded
+ends that met the margin. The flow now repairs functional paths with the 15 ps (clock stage) and 10 ps (after global
+route) margins, the scan links with 5 ps, and only ends under the margin (commit 7134f59). The rebuilt top holds
+10,018 hold buffers, with flow WNS +0.035 ns and hold +0.005 ns (top-fix4). The slice keeps its 25 ps margin and its
+5,600 hold buffers.
+
+Flat timing of the top with the new power grid (flat-4, commit 39a150b) gives func setup +0.046 ns at SS and hold
++0.005 ns at FF, and the same hold in shift.
+
