@@ -91,9 +91,11 @@ target is at risk or a fault could pass verification unseen. A covering run that
        feed points spread across each pad) gives about 2.1% in the top with logic added, which did not fit the 2.2%
        left to the top by the first split.
      - medium
-     - 0.5% for the slice and 2.5% for the top, with several feed points on M9 across each bump, at most 50 um apart
-       on each rail.
-     - power and IR checks at both levels (slice 0.25%), IR-sum script (make check-levels, waits for the top)
+     - 0.5% for the slice and 2.5% for the top, with several feed points on M9 across each bump. The slice draws
+       62.7 mW in its own run, twice the estimate, and the first top grid read 4.37%; M8 straps every 10.8 um and a
+       full 44 um bump lattice brought it to 1.92% (see the specification, section Feed points).
+     - slice: sign-off's IR check (0.25%); top: make check-ir-top (1.92%, run ir-2), because sign-off's IR check
+       stops at the top; the sum in make check-levels (2.17%)
    * - Case 1
      - In the allocator's cycle model, 8-entry buffers with a one-pass round-robin match reach 7,784 to 7,798 tasks
        per 1,000 cycles on the sustained workload with 64 updates per 1,000 cycles, against 7,822 needed. A maximum
