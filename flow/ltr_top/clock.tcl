@@ -50,6 +50,24 @@ unset_dont_touch [get_nets $straight_nets]
 buffer_ports -inputs -outputs
 detailed_placement
 
+# Sign-off wants a buffer at every port that switches, and setup repair took out two of them (ing3_valid and
+# ing5_valid), so the port buffers are kept from here on.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend port_buffers [$inst getName]
+    }
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "port buffers kept: [llength $port_buffers]"
+
 # clock gates stay as synthesized
 set_dont_touch [get_cells -hierarchical *u_icg]
 
