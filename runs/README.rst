@@ -255,3 +255,50 @@ build folder of each run is under ``build/`` and is not committed, so the commit
      -
      - seed 2: 27 of 30; default: 29 of 30; slice 29 of 30
      - `mutants <mutants-top-1.rst>`_
+   * - clean-1
+     - 5dd470a
+     - both
+     - make signoff from a clean checkout; stopped after the top's electrical failure
+     - +0.006 (slice), met (top)
+     - 0
+     - +0.011 (slice), met (top)
+     - 0
+     - 0
+     - slice SIGNOFF PASS; top 20 checks passed, electrical failed
+     - `make signoff <make-signoff.rst>`_
+
+   * - top-fix5
+     - 87e0b2a
+     - top
+     - sign-off slack and electrical on the top that keeps its port buffers
+     - +0.029
+     - 0
+     - +0.001
+     -
+     -
+     - slack 42 of 42, electrical 13 of 13
+     - `make signoff <make-signoff.rst>`_
+
+   * - flat-5
+     - 87e0b2a
+     - both, flat
+     - flat timing of the same top
+     - func SS +0.009, FF +0.269
+     -
+     - +0.001 (SS), +0.005 (FF)
+     -
+     -
+     - 55,873 registers
+     - `top sign-off <top-signoff.rst>`_
+
+   * - ir-3
+     - 87e0b2a
+     - top
+     - own IR check of the same top
+     -
+     -
+     -
+     -
+     -
+     - VDD 1.92%, VSS 1.66%
+     - `top power grid <top-power-grid.rst>`_
