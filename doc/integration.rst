@@ -267,6 +267,8 @@ Generated files go under ``build/``. The steps so far are these make targets.
    * - ``check-scan-slice``, ``check-scan-top``, ``check-xprop``, ``check-ir-top``, ``check-targets``,
        ``flat-timing``
      - the project's own checks
+   * - ``power-sources``, ``check-power-sources``
+     - copies the top's feed points from the power-grid step into the sign-off configuration, and checks the copy
    * - ``ci``, ``signoff``
      - the landing checks, and every level from a clean build to GDS with the sign-off command and the own checks
 
