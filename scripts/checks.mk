@@ -43,7 +43,7 @@ IR_INPUT_ACTIVITY := 0.5
 # the width of an M9 strap
 IR_SOURCE_SIZE := 1.6
 
-check-ir-top:
+check-ir-top: $(SLICE_VIEWS)/ltr_slice_typical.lib
 	$(call ir_drop_top,$(CHECKS)/ir_top,$(CHECKS)/ir_top.txt,$(IR_TOP_DB),$(IR_POWER_TABLE))
 
 # Until the top is routed, the placed top is timed with ideal wires and clocks and the slices' parasitics.
