@@ -302,3 +302,14 @@ build folder of each run is under ``build/`` and is not committed, so the commit
      -
      - VDD 1.92%, VSS 1.66%
      - `top power grid <top-power-grid.rst>`_
+   * - clean-2
+     - 87e0b2a
+     - both
+     - make signoff from a clean checkout, with --record
+     - +0.006 (slice), +0.029 (top)
+     - 0
+     - +0.011 (slice), +0.001 (top)
+     - 0
+     - 0
+     - slice SIGNOFF PASS; top SIGNOFF OPEN (power, ir); 25,707 and 66,901 placed cells
+     - `make signoff <make-signoff.rst>`_

@@ -29,3 +29,57 @@ On the rebuilt top, ``--only slack,electrical`` (top-fix5) passes both::
 
 The hold slack of 0.8 ps is on a scan link, ``u_ingress_7.gen_entry[5].data_q[2]`` to the scan input of
 ``u_ingress_6.gen_skid[0].task_q[36]``, which the flow repaired to its 5 ps scan margin.
+
+clean-2 (commit 87e0b2a)
+------------------------
+
+The second clean run took 2 h 25 min, of which the top's sign-off took 2 h 9 min (the routing check 7,707 s and the
+exceptions audit about 7,200 s, side by side), with 18 GB in its largest process. Its rebuilt slice and top had the
+same DEF files as the working build. Each level's sign-off ran with ``--record``, which wrote ``runs/signoff.csv``,
+the top's rows for the first time. The steps of ``make signoff``::
+
+  PASS layout-slice (154 s)
+  PASS signoff-slice (365 s)
+  PASS layout-top (272 s)
+  PASS power-sources (1 s)
+  FAIL signoff-top (7717 s)
+  PASS shape, floorplan-slice, scan-slice, scan-top, xprop
+  FAIL ir-top (0 s)
+  FAIL targets (38 s)
+  FAIL workload-depths (94 s)
+  9 passed, 4 failed
+
+The sign-off verdicts::
+
+  SIGNOFF PASS ltr_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  SIGNOFF OPEN ltr_top (not signed off): 27 passed; open: power, ir; not applicable: frozen, antenna, rebuilt,
+  faults, record
+  figures (top): setup_slack_ns=0.028917 hold_slack_ns=0.000839 placed_cells=66901 cell_area_um2=11651
+  clock_skew_ns=0.0259 port_skew_ns=0.0133 clock_latency_ns=0.601 router_violations=0 drc_violations=0
+  sustained_slots_per_kcycle=7999
+
+Power and ir stopped as their ``tool:`` rows in signoff/pending say::
+
+  error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
+
+The own IR check failed because a clean build copies only the slow and fast slice views to the top, and the check
+reads the typical one::
+
+  FAIL IR drop ltr_top: typical view of ltr_slice missing: build/pnr/ltr_top/slice/ltr_slice_typical.lib
+
+The targets check then had no top figure for the sum of the levels' drops. The check now depends on the typical
+view (commit cfa631a). Rerun in the same checkout after that fix, both pass::
+
+  PASS IR drop ltr_top: VDD 1.92%, VSS 1.66%, limit 2.5% of 0.7 V, 8 copies of ltr_slice at 62.7447 mW,
+  82.3 mW in the top's cells
+  ok   IR drop of both levels       2.17%          limit 3%
+
+The workload at ``INGRESS_FIFO_DEPTH`` = 4 misses the rate, as listed (6,858 tasks and 72 updates per 1,000 cycles);
+at 12 it passes. The targets check's other lines on this build: slice utilization 53.9% at the floorplan and 68.4%
+routed, SLVT 13.9% (slice) and 8.9% (top), channels 11.83 um, outline 2.51:1, signals up to M6 and M7, pins in
+file order on both edges, clock offset between the levels -23.5 ps (SS) and -3.7 ps (FF) against 55.6 ps.
+
+.. image:: ../doc/images/top.png
+   :alt: routed top, eight slices in a row around the central logic region, south strip below
+
+The routed top of clean-2, drawn by OpenROAD in ``make gds-top`` and reduced by ``make pictures``.

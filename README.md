@@ -11,43 +11,59 @@ and the top `ltr_top`, about 232,000 placed cells with 80 `fakeram_256x64` macro
 
 ![Routed top level: eight slices in a row around the central logic region, south strip below](doc/images/top.png)
 
-The picture is the routed top that the run top-run1 judged (flow of commit 945b5f1), drawn by OpenROAD in
+The picture is the routed top of commit 87e0b2a, the layout that the clean run clean-2 judged, drawn by OpenROAD in
 `make gds-top` and reduced by `make pictures`.
 
 ## Status
 
-The design is **not signed off**. The slice's whole sign-off run passes every check but one gate-level run, which
-was a testbench expectation and has been fixed since (slice-run5). The top's first whole sign-off run (top-run1)
-passed 19 checks, DRC, LVS and routing among them, and failed on one scan input's timing, crossing and structure
-entries, the specification's SRAM power at the top, and the same gate-level run. On the rebuilt top, slack,
-structure, equivalence and electrical pass and crossings still fails (top-fix2, [runs/top-signoff.rst](runs/top-signoff.rst));
-no whole top run has been made on it yet. The RTL is frozen at
-commit efe3d81.
+The design is **not signed off**. Figures come from commit 87e0b2a unless a row says otherwise.
+
+`make signoff` was run from a clean checkout of commit 87e0b2a (clean-2, [runs/make-signoff.rst](runs/make-signoff.rst)).
+The slice's whole sign-off run ends in SIGNOFF PASS. The top's whole run ends in SIGNOFF OPEN: 27 checks
+pass, DRC, LVS, routing, slack in every mode and corner, crossings, gatesim, mutants, clocks and the exceptions audit among them, and the two open items are
+the command's own (below). The top's run took 2 h 9 min and 18 GB.
+
+The sign-off command cannot judge the top's power and IR drop. The specification's limits give each
+`fakeram_256x64` 3 mW, as the statement of work asks, but all 80 memories sit inside the hardened slices, and the
+command stops with "power.macro_mw: fakeram_256x64 must be a macro of the layout". Both items stand in
+[signoff/pending](signoff/pending) as `tool:` rows. The project's own check `make check-ir-top` stands in for the
+top's drop, with each slice copy at its own run's power, and reads 1.92% against the top's 2.5%.
+
+The RTL is frozen at commit efe3d81. One change followed, with the crossing report that asked for it (the reset
+synchronizer's test-mode bypass, commit 7535617; see the specification, section RTL freeze).
 
 Closed:
 - full RTL of both levels, a reference model and a twelve-run self-checking testbench that passes in the simulator and
   under the sign-off command, with 90% line and branch coverage and the mutants check passing at both levels
 - the two Murphi models of the directory (`make model`), each seen to fail on a broken copy
 - both levels synthesized at full size with 80 `fakeram_256x64` in all and no `fakeram_256x128`
-- both levels placed on their designed floorplans, the slice routed to GDS with its hand-off views, the top routed
-  to GDS merged with the slices'
+- both levels laid out to GDS from a clean checkout by `make signoff`, the slice with its hand-off views (LEF,
+  Liberty for each corner, netlist, SPEF, SDC)
+- the slice's sign-off: SIGNOFF PASS, 27 checks passed (clean-2)
 - the project's own checks: scan shift through every chain of both levels, the four-state reset check, the
-  withdrawn-shape netlist check, the floorplan and scan check, the targets check, flat timing, and the equivalence
-  of the scan-stitched slice with the RTL
+  withdrawn-shape netlist check, the floorplan and scan check, the targets check, flat timing across the levels,
+  the top's IR drop and the two levels' sum, the feed-point copy, and the equivalence of the scan-stitched slice
+  with the RTL
 
-Open items are listed with their figures in [signoff/pending](signoff/pending). They include:
-- the top's sign-off: no whole run on the fixes that followed top-run1; power and IR drop at the top stop on the
-  specification's SRAM power, which names a macro that the top's layout does not hold (it sits in the slices)
-- `make signoff` has not been run from a clean checkout, because a whole top run takes about two hours
-- the crossing check's reading of 2,786 top registers as a reset synchronizer's first stage, not understood yet
-- about 25,000 hold buffers in the top and 5,600 in each slice, from the hold margins; 288,600 placed cells in all
-  against the statement of work's 232,000
+Open, each listed with its figure in [signoff/pending](signoff/pending):
+- `make signoff` itself ends with failures: the top's OPEN verdict, the workload at depth 4 (below), and the own
+  IR and targets checks, which a missing make dependency stopped in the clean build. After the fix (commit cfa631a)
+  both pass in the same checkout (top 1.92%, both levels 2.17%), but no clean run has been made since that fix
+- the top's power and IR drop in the sign-off command (`tool:` rows, see above)
 - the sustained workload at `INGRESS_FIFO_DEPTH` = 4: 6,858 tasks per 1,000 cycles (7,002 slots) against 7,950, a
   miss at an accepted depth that the design does not use (it uses 12)
-- a second draw of mutants (`--seed 2`) at the top caught 24 of 30, so the tests still lean on the default draw
+- a second draw of mutants (`--seed 2`) at the top catches 27 of 30; the three survivors change nothing that the
+  interface specification lets a test see
+
+Weaknesses found and not mended:
+- thin margins: the top's hold slack is 0.8 ps on one scan link, and flat timing across the levels reads setup
+  +0.009 ns and hold +0.001 ns at SS
+- 8,887 hold buffers in the top and about 5,600 in each slice; 272,557 placed cells in all against the statement
+  of work's estimate of 232,000
+- the top's IR figure is an estimate from the router's analysis, with a default activity for the top's own cells
 - the specification's planned cell counts: the locked limits give 54,000 for the slice and 32,000 for the top, twice
   the statement of work's estimates of 27,000 and 16,000; the slice synthesizes to 16,301 cells and the top to
-  about 44,000 (the 12-entry ingress buffers)
+  about 44,500 (the 12-entry ingress buffers)
 
 ## Targets and results
 
@@ -55,27 +71,26 @@ Figures from the runs named in [runs/](runs/README.rst); each row gives its run 
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | slice +0.006 ns; top met in every mode and corner | slice-run5, 0e58199; top-fix2, rebuilt after e811e59 |
-| hold at FF | slack >= 0 | slice +0.011 ns, top +0.011 ns | slice-run5; top-run1 |
-| flat timing across the levels, func | slack >= 0 | setup +0.046 ns (SS), hold -0.003 ns (FF, one input port) | flat-2 |
-| scan shift at 100 MHz | slack >= 0 | slice +2.67 ns setup | slice-run5, 0e58199 |
-| idle latency, ingress pin to dispatch pin | at most 13 cycles | 10 cycles | bench, 3d95c37 |
-| sustained slots per 1,000 cycles | at least 7,950 | 7,855 tasks + 2 x 72 updates = 7,999 | bench workload, 3d95c37 |
-| updates per 1,000 cycles in the workload | at least 64 | 72 | bench workload, 3d95c37 |
-| withdrawn shape `fakeram_256x128` | none | none in any netlist | `make check-shape`, 3d95c37 |
-| macros | 80 `fakeram_256x64` | 10 per slice, 80 | slice-run5 |
-| slice utilization outside the macros | 54% at the start | 53.9% at the floorplan, 68.4% routed | `make check-targets-slice`, 3d95c37 |
-| top outline | about 2.5:1 | 665.98 x 265.68 um, 2.51:1 routed | `make check-targets-top` on top-run1's layout |
-| channels between slices | at most 12 um | 11.83 um | `make check-targets-top` on top-run1's layout |
-| layers | slice M1-M6, top M1-M7, M8-M9 power | slice signals up to M6, top up to M7 | check-targets, 3d95c37 |
-| SLVT share of cells | at most 32% | slice 13.9%, top 7.4% | check-targets, 3d95c37 |
-| clock at port registers, skew and latency | the sign-off command's clocks check | port skew: slice 15.2 ps, top 18.2 ps; skew 43.6 and 28.1 ps; latency 314 and 606 ps; flat: 60.6 ps across the levels, the slices' mean 21 ps before the top's | slice-run5; top-run1; flat-1 |
-| static IR drop | 0.5% slice + 2.5% top, 3% in all | slice 0.25%; top not measured (see open items) | slice-run5, 0e58199 |
-| slice cells | estimate 27,000 | 16,301 synthesized, 25,707 placed | slice-run5, 0e58199 |
-| top cells | estimate 16,000 | about 44,000 synthesized | synth-1 |
-| sign-off verdict | SIGNOFF PASS | slice FAIL (gatesim, since fixed in the testbench); top FAIL | slice-run5; top-run1 |
-| placed cells, all levels | about 232,000 | 82,961 top + 8 x 25,707 = 288,617, hold buffers included | top-run1, slice-run5 |
-
+| core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | slice +0.006 ns; top +0.029 ns | clean-2, 87e0b2a |
+| hold at FF | slack >= 0 | slice +0.011 ns; top +0.001 ns | clean-2, 87e0b2a |
+| flat timing across the levels, func | slack >= 0 | setup +0.009 ns (SS), hold +0.001 ns (SS), +0.005 ns (FF) | flat-5, 87e0b2a |
+| scan shift at 100 MHz | slack >= 0 | slice +2.67 ns, top +0.389 ns setup | clean-2, 87e0b2a |
+| idle latency, ingress pin to dispatch pin | at most 13 cycles | 10 cycles | clean-2, 87e0b2a |
+| sustained slots per 1,000 cycles | at least 7,950 | 7,855 tasks + 2 x 72 updates = 7,999 | clean-2 bench, 87e0b2a |
+| updates per 1,000 cycles in the workload | at least 64 | 72 | clean-2 bench, 87e0b2a |
+| withdrawn shape `fakeram_256x128` | none | none in any netlist | clean-2, `make check-shape` |
+| macros | 80 `fakeram_256x64` | 10 per slice, 80 | clean-2 |
+| slice utilization outside the macros | 54% at the start | 53.9% at the floorplan, 68.4% routed | clean-2, `make check-targets` |
+| top outline | about 2.5:1 | 665.98 x 265.68 um, 2.51:1 | clean-2, `make check-targets` |
+| channels between slices | at most 12 um | 11.83 um | clean-2, `make check-targets` |
+| layers | slice M1-M6, top M1-M7, M8-M9 power | slice signals up to M6, top up to M7 | clean-2, `make check-targets` |
+| SLVT share of cells | at most 32% | slice 13.9%, top 8.9% | clean-2, `make check-targets` |
+| clock at port registers, skew and latency | the sign-off command's clocks check | port skew: slice 15.2 ps, top 13.3 ps; skew 43.6 and 25.9 ps; latency 314 and 601 ps; across the levels (flat) 60 to 68 ps, the slices' registers 4 to 24 ps before the top's | clean-2 |
+| static IR drop | 0.5% slice + 2.5% top, 3% in all | slice 0.25%; top 1.92% (own check); sum 2.17% | clean-2; ir-3 |
+| slice cells | estimate 27,000 | 16,301 synthesized, 25,707 placed | clean-2 |
+| top cells | estimate 16,000 | about 44,500 synthesized, 66,901 placed | clean-2 |
+| sign-off verdict | SIGNOFF PASS | slice SIGNOFF PASS; top SIGNOFF OPEN (power and IR drop, `tool:` rows) | clean-2 |
+| placed cells, all levels | about 232,000 | 66,901 top + 8 x 25,707 = 272,557, hold buffers included | clean-2 |
 
 ## Documents
 
@@ -110,4 +125,10 @@ check of the slice, and the sign-off command's early checks at both levels, and 
 | `make synth-slice synth-top` | synthesis of each level, with the withdrawn-shape check and the SLVT share |
 | `make place-slice place-top` | each level through detailed placement |
 | `make route-slice views-slice` | the slice to routed GDS and its hand-off views |
+| `make gds-top` | the top to routed GDS, merged with the slices' GDS |
+| `make check-ir-top` | the top's static IR drop with each slice copy at its own run's power (stands in for the sign-off command's) |
+| `make power-sources`, `make check-power-sources` | copy the top's feed points into the sign-off configuration, and check the copy |
+| `make flat-timing`, `make check-targets` | flat timing across the levels, and the targets that the sign-off command does not measure |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks |
+
+`make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`. The integration notes list every target.
