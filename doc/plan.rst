@@ -373,17 +373,17 @@ flavour.
    * - slice cells
      - 27,000
      - 17,106 at the first synthesis with depth 12 (15,365 at 4, 16,235 at 8); 16,301 in the signed-off netlist and
-       25,707 placed, hold buffers included (slice-run5)
+       25,707 placed, hold buffers included (clean-2)
    * - top cells
      - 16,000 plus the ingress buffers
      - 43,446 at the first synthesis with the slices as black boxes, 44,063 with the final allocator, 17,626 of them
-       registers
+       registers; 44,531 in the signed-off netlist and 66,901 placed, 8,887 of them hold buffers (clean-2)
    * - slice core
      - 62 x 214 um
      - die 61.18 x 214.38 um, core 58.97 x 211.68 um
    * - top die
      - 673 x 264 um
-     - 672.84 x 265.68 um, 2.53:1
+     - 665.98 x 265.68 um, 2.51:1
    * - ``INGRESS_FIFO_DEPTH`` for sign-off
      - 8
      - 12
@@ -397,7 +397,7 @@ the sustained rate needs (section Top units). The specification's planned sizes 
 At the first synthesis the slice's standard cells took 2,634 um2, and the scan flops were expected to add 313.5 um2.
 At 54% of the core area outside the ten macros (7,022 um2), that gives a core of 58.97 x 211.68 um and a die of
 61.18 x 214.38 um, 13,116 um2. Routed, the standard cells take 3,901 um2, about 5,600 of them hold buffers, which
-is 68% of the area outside the macros. The top's die of 672.84 x 265.68 um, 178,760 um2, rests on the slice's die
+is 68% of the area outside the macros. The top's die of 665.98 x 265.68 um, 176,938 um2, rests on the slice's die
 and on 8,275 um2 of top cells at synthesis plus 1,285 um2 of scan growth, which fill 39% of the central region.
 
 The project's scripts measure utilization, the outline ratio, the SLVT share, the summed IR drop of both levels,
