@@ -313,3 +313,14 @@ build folder of each run is under ``build/`` and is not committed, so the commit
      - 0
      - slice SIGNOFF PASS; top SIGNOFF OPEN (power, ir); 25,707 and 66,901 placed cells
      - `make signoff <make-signoff.rst>`_
+   * - clean-3
+     - 4da1cd3
+     - both
+     - make signoff from a clean checkout, with --record, signoff 1.6d
+     - +0.006 (slice), +0.029 (top)
+     - 0
+     - +0.011 (slice), +0.001 (top)
+     - 0
+     - 0
+     - slice SIGNOFF PASS; top SIGNOFF OPEN (power, ir); figures as clean-2
+     - `make signoff <make-signoff.rst>`_

@@ -83,3 +83,53 @@ file order on both edges, clock offset between the levels -23.5 ps (SS) and -3.7
    :alt: routed top, eight slices in a row around the central logic region, south strip below
 
 The routed top of clean-2, drawn by OpenROAD in ``make gds-top`` and reduced by ``make pictures``.
+
+clean-3 (commit 4da1cd3)
+------------------------
+
+The third clean run was made on commit 4da1cd3, which has the same design, constraints and flow as clean-2 and the
+fix of the IR check's make dependency (commit cfa631a), with signoff 1.6d. It took 2 h 1 min, of which the top's
+sign-off took 1 h 45 min (the routing check 6,261 s and the exceptions audit 5,696 s, side by side). Each level's
+sign-off ran with ``--record``; the rewritten ``runs/signoff.csv`` is byte for byte the one of clean-2, and every
+figure below is the same as clean-2's. The steps of ``make signoff``::
+
+  PASS layout-slice (143 s)
+  PASS signoff-slice (398 s)
+  PASS layout-top (226 s)
+  PASS power-sources (0 s)
+  FAIL signoff-top (6274 s)
+  PASS shape (34 s)
+  PASS floorplan-slice (0 s)
+  PASS scan-slice (2 s)
+  PASS scan-top (13 s)
+  PASS xprop (0 s)
+  PASS ir-top (10 s)
+  PASS targets (44 s)
+  FAIL workload-depths (123 s)
+  11 passed, 2 failed
+
+The sign-off verdicts::
+
+  SIGNOFF PASS ltr_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  SIGNOFF OPEN ltr_top (not signed off): 27 passed; open: power, ir; not applicable: frozen, antenna, rebuilt,
+  faults, record
+
+The top's power and ir items were run again with signoff 1.6d and stop as before::
+
+  OPEN  power        0 of 1 items passed, 1305 s
+        error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
+
+The own checks on this build::
+
+  PASS IR drop ltr_top: VDD 1.92%, VSS 1.66%, limit 2.5% of 0.7 V, 8 copies of ltr_slice at 62.7447 mW,
+  82.3 mW in the top's cells
+  ok   IR drop of both levels       2.17%          limit 3%
+  flat func slow (extracted): setup 0.009 ns, hold 0.001 ns, 55873 registers
+  flat func fast (extracted): setup 0.269 ns, hold 0.005 ns, 55873 registers
+  flat shift slow (extracted): setup 0.362 ns, hold 0.001 ns, 55873 registers
+  flat shift fast (extracted): setup 0.746 ns, hold 0.005 ns, 55873 registers
+  ok   clock level offset slow      -23.5 ps       limit 55.6 ps
+  ok   clock level offset fast      -3.7 ps        limit 55.6 ps
+
+The workload at ``INGRESS_FIFO_DEPTH`` = 4 misses the rate, as listed in signoff/pending; it is the only failure of
+``make signoff`` besides the top's OPEN verdict.

@@ -16,16 +16,21 @@ The picture is the routed top of commit 87e0b2a, the layout that the clean run c
 
 ## Status
 
-The design is **not signed off**. Figures come from commit 87e0b2a unless a row says otherwise.
+The design is **not signed off**. Figures come from commit 87e0b2a (clean-2) unless a row says otherwise; the clean
+run clean-3 on commit 4da1cd3, which changes no design, constraint or flow file that the layouts read, gave every one
+of them again, byte for byte in `runs/signoff.csv`.
 
-`make signoff` was run from a clean checkout of commit 87e0b2a (clean-2, [runs/make-signoff.rst](runs/make-signoff.rst)).
-The slice's whole sign-off run ends in SIGNOFF PASS. The top's whole run ends in SIGNOFF OPEN: 27 checks
-pass, DRC, LVS, routing, slack in every mode and corner, crossings, gatesim, mutants, clocks and the exceptions audit among them, and the two open items are
-the command's own (below). The top's run took 2 h 9 min and 18 GB.
+`make signoff` was last run from a clean checkout of commit 4da1cd3 (clean-3, [runs/make-signoff.rst](runs/make-signoff.rst)),
+with signoff 1.6d, in 2 h 1 min. It ends with 11 steps passed and 2 failed: the top's sign-off verdict and the
+workload at depth 4, both listed below. The slice's whole sign-off run ends in SIGNOFF PASS. The top's whole run ends
+in SIGNOFF OPEN: 27 checks pass, DRC, LVS, routing, slack in every mode and corner, crossings, gatesim, mutants,
+clocks and the exceptions audit among them, and the two open items are the command's own (below). The top's run
+took 1 h 45 min.
 
 The sign-off command cannot judge the top's power and IR drop. The specification's limits give each
 `fakeram_256x64` 3 mW, as the statement of work asks, but all 80 memories sit inside the hardened slices, and the
-command stops with "power.macro_mw: fakeram_256x64 must be a macro of the layout". Both items stand in
+command stops with "power.macro_mw: fakeram_256x64 must be a macro of the layout", again with signoff 1.6d in
+clean-3. Both items stand in
 [signoff/pending](signoff/pending) as `tool:` rows. The project's own check `make check-ir-top` stands in for the
 top's drop, with each slice copy at its own run's power, and reads 1.92% against the top's 2.5%.
 
@@ -46,9 +51,8 @@ Closed:
   with the RTL
 
 Open, each listed with its figure in [signoff/pending](signoff/pending):
-- `make signoff` itself ends with failures: the top's OPEN verdict, the workload at depth 4 (below), and the own
-  IR and targets checks, which a missing make dependency stopped in the clean build. After the fix (commit cfa631a)
-  both pass in the same checkout (top 1.92%, both levels 2.17%), but no clean run has been made since that fix
+- `make signoff` from a clean checkout ends with two failures (clean-3): the top's OPEN verdict on its `tool:`
+  rows and the workload at depth 4; every other step passes
 - the top's power and IR drop in the sign-off command (`tool:` rows, see above)
 - the sustained workload at `INGRESS_FIFO_DEPTH` = 4: 6,858 tasks per 1,000 cycles (7,002 slots) against 7,950, a
   miss at an accepted depth that the design does not use (it uses 12)
@@ -89,7 +93,7 @@ Figures from the runs named in [runs/](runs/README.rst); each row gives its run 
 | static IR drop | 0.5% slice + 2.5% top, 3% in all | slice 0.25%; top 1.92% (own check); sum 2.17% | clean-2; ir-3 |
 | slice cells | estimate 27,000 | 16,301 synthesized, 25,707 placed | clean-2 |
 | top cells | estimate 16,000 | about 44,500 synthesized, 66,901 placed | clean-2 |
-| sign-off verdict | SIGNOFF PASS | slice SIGNOFF PASS; top SIGNOFF OPEN (power and IR drop, `tool:` rows) | clean-2 |
+| sign-off verdict | SIGNOFF PASS | slice SIGNOFF PASS; top SIGNOFF OPEN (power and IR drop, `tool:` rows) | clean-2, 87e0b2a; clean-3, 4da1cd3 |
 | placed cells, all levels | about 232,000 | 66,901 top + 8 x 25,707 = 272,557, hold buffers included | clean-2 |
 
 ## Documents
