@@ -159,7 +159,8 @@ proc all_flops {module} {
   return $names
 }
 
-# walks back from a net to an input port: {port flops inversions latches}, flops in shift order
+# walks back from a net to an input port: {port flops inversions latches elements}, with the flops, and the
+# elements (flops and lockup latches together), in shift order
 proc trace_back {module net} {
   set key [list $module $net]
   if {[dict exists $::traced $key]} {
@@ -169,6 +170,7 @@ proc trace_back {module net} {
   set flops {}
   set inversions 0
   set latches {}
+  set elements {}
   set steps 0
   while {1} {
     if {[dict exists $::ports $module $net] && [dict get $::ports $module $net] eq "input"} {
@@ -188,6 +190,7 @@ proc trace_back {module net} {
     lassign [dict get $::instances $module $inst] cell pins
     if {[regexp {^SDFH} $cell] && $pin eq "QN"} {
       set flops [linsert $flops 0 $inst]
+      set elements [linsert $elements 0 [list flop $inst]]
       incr inversions
       set net [dict get $pins SI]
     } elseif {[regexp {^(BUF|HB)} $cell]} {
@@ -197,14 +200,20 @@ proc trace_back {module net} {
       set net [dict get $pins A]
     } elseif {[regexp {^(DLL|DHL)} $cell] && $pin eq "Q"} {
       set latches [linsert $latches 0 $inst]
+      set elements [linsert $elements 0 [list latch $inst]]
       set net [dict get $pins D]
     } elseif {[dict exists $::ports $cell] && [string match {scan_out\[*\]} $pin]} {
-      lassign [trace_back $cell $pin] inner_port inner_flops inner_inversions inner_latches
+      lassign [trace_back $cell $pin] inner_port inner_flops inner_inversions inner_latches inner_elements
       set prefixed {}
       foreach flop $inner_flops {
         lappend prefixed "$inst/$flop"
       }
       set flops [concat $prefixed $flops]
+      set prefixed {}
+      foreach element $inner_elements {
+        lappend prefixed [list [lindex $element 0] "$inst/[lindex $element 1]"]
+      }
+      set elements [concat $prefixed $elements]
       foreach latch $inner_latches {
         set latches [linsert $latches 0 "$inst/$latch"]
       }
@@ -214,15 +223,20 @@ proc trace_back {module net} {
       error "$module: the chain behind $start meets $inst ($cell) at pin $pin"
     }
   }
-  set result [list $net $flops $inversions $latches]
+  set result [list $net $flops $inversions $latches $elements]
   dict set ::traced $key $result
   return $result
 }
 
+set list_out ""
+if {[lindex $argv 0] eq "-list"} {
+  set list_out [lindex $argv 1]
+  set argv [lrange $argv 2 end]
+}
 lassign $argv top chains off_chain include_out
 set netlists [lrange $argv 4 end]
 if {[llength $netlists] == 0} {
-  puts "usage: tclsh scan_chains.tcl TOP CHAINS OFF_CHAIN_GLOB INCLUDE_OUT NETLIST..."
+  puts "usage: tclsh scan_chains.tcl \[-list CHAIN_LIST\] TOP CHAINS OFF_CHAIN_GLOB INCLUDE_OUT NETLIST..."
   exit 2
 }
 
@@ -252,6 +266,7 @@ add_block_drivers
 # chains
 set lengths {}
 set inverts {}
+set listed {}
 set on_chain [dict create]
 for {set k 0} {$k < $chains} {incr k} {
   set out "scan_out\[$k\]"
@@ -261,7 +276,7 @@ for {set k 0} {$k < $chains} {incr k} {
     lappend inverts 0
     continue
   }
-  lassign $result port chain inversions latches
+  lassign $result port chain inversions latches elements
   if {$port ne "scan_in\[$k\]"} {
     fail "chain $k: $out is reached from $port"
   }
@@ -273,6 +288,7 @@ for {set k 0} {$k < $chains} {incr k} {
   lappend inverts $inverted
   puts [format "chain %d: %5d flops, %s, %d lockup latches" $k [llength $chain] \
     [expr {$inverted ? "inverting" : "not inverting"}] [llength $latches]]
+  lappend listed [list $k $port [llength $chain] $inverted $elements]
 }
 
 # every flop exactly once
@@ -305,6 +321,20 @@ puts $stream "localparam int CHAINS = $chains;"
 puts $stream "localparam int CHAIN_LENGTH \[CHAINS\] = '{[join $lengths {, }]};"
 puts $stream "localparam bit CHAIN_INVERTS \[CHAINS\] = '{[join $inverts {, }]};"
 close $stream
+
+# chain list, each chain from its input in shift order
+if {$list_out ne ""} {
+  set stream [open $list_out w]
+  puts $stream "# scan chains of $top, traced from [join $netlists {, }]"
+  foreach entry $listed {
+    lassign $entry k port length inverted elements
+    puts $stream "chain $k $port scan_out\[$k\] flops $length inverting [expr {$inverted ? "yes" : "no"}]"
+    foreach element $elements {
+      puts $stream "  [lindex $element 0] [lindex $element 1]"
+    }
+  }
+  close $stream
+}
 
 if {$failures} {
   puts "scan chains: $failures faults"
