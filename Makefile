@@ -205,3 +205,48 @@ include tools/pnr.mk
 include tools/pnr_top.mk
 include tools/checks.mk
 include scripts/checks.mk
+
+# hand-off views of both levels from their final routed databases, a folder for each level
+include tools/handoff.mk
+
+handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1).v $(1)_lvs.v $(1).chains $(1).pins memories.tcl \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc))
+
+.PHONY: handoff
+handoff: $(call handoff_files,ltr_slice) $(call handoff_files,ltr_top) handoff-timing
+
+$(HANDOFF)/ltr_slice/%: $(SLICE_PNR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/ltr_top/%: $(TOP_PNR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# $(1) level, $(2) its layout folder, $(3) scan chains, $(4) netlists that the chains run through
+define handoff_level
+$(HANDOFF)/$(1)/$(1).gds: $(2)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).v: $(2)/final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).pins: flow/pins/$(1).pins
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/memories.tcl: $(MEMORY_LIST)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).chains: $(4) scripts/scan_chains.tcl
+	@mkdir -p $$(@D) $(HANDOFF)/reports
+	tclsh scripts/scan_chains.tcl -list $$@ $(1) $(3) '$$(SCAN_OFF_CHAIN)' $(HANDOFF)/reports/$(1)_chains.svh $(4) \
+	  > $(HANDOFF)/reports/$(1)_chains.txt || { cat $(HANDOFF)/reports/$(1)_chains.txt; exit 1; }
+endef
+
+$(eval $(call handoff_level,ltr_slice,$(SLICE_PNR),4,$(SLICE_PNR)/final.v))
+$(eval $(call handoff_level,ltr_top,$(TOP_PNR),8,$(TOP_PNR)/final.v $(SLICE_PNR)/final.v))
