@@ -28,21 +28,21 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_db $pnr_dir/final.odb
 set ::clock_tree_built 1
 
+# The parasitics come first, as in sign-off, so that the port delays count from the same reference registers.
 if {$mode ne ""} {
   # constraints of the mode
-  # The parasitics come first, as in sign-off, so that the port delays count from the same reference registers.
   read_spef $pnr_dir/final.spef
   read_constraints
   set_propagated_clock [all_clocks]
   write_sdc $view_dir/ltr_top_$mode.sdc
 } else {
   # timing views of the corner
-  read_constraints
-  set_propagated_clock [all_clocks]
-
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $view_dir/ltr_top_$corner.spef
   read_spef $view_dir/ltr_top_$corner.spef
+  read_constraints
+  set_propagated_clock [all_clocks]
+
   report_checks -path_delay max -digits 3
   report_checks -path_delay min -digits 3
 
