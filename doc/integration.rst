@@ -3,14 +3,458 @@ Zilina-LTR integration
 
 The router is delivered as two hardened levels. The slice ``ltr_slice`` is hardened once, and the top ``ltr_top``
 places it eight times as ``u_slice_0`` to ``u_slice_7``, in index order from west to east and unmirrored. The top's
-ports are defined in the interface specification. The slice's ports are internal to the router and are given here
-for the top's integration and for anyone who reads the slice's hand-off views.
+ports and their behaviour are defined in the interface specification, and this document adds what a chip
+integrator needs to place, power and time the router. The slice's own ports are given as well, for readers of the
+slice's views.
+
+Measured figures name the run that made them. The runs are listed in the project's table of runs. Figures that rest
+on the memories' typical-only timing view are marked as estimates.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view of both levels from their final routed databases and collects them in one
+folder for each level, ``build/handoff/ltr_slice`` and ``build/handoff/ltr_top``. Make builds the routed databases
+first where they are missing or out of date. The target runs at most eight threads a session, and ``make -j2
+handoff`` runs two sessions side by side. Each folder contains the files below, with ``L`` for the level's name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Contents
+   * - ``L.gds``
+     - the routed layout merged with the kit's cells, and at the top with the slice's own GDS
+   * - ``L.lef``
+     - abstract: size, signal pins on their layers, supply pins, and an obstruction over every layer in use
+   * - ``L_slow.lib``, ``L_typical.lib``, ``L_fast.lib``
+     - timing model of each corner
+   * - ``L_slow.spef``, ``L_typical.spef``, ``L_fast.spef``
+     - parasitics extracted from the routed layout
+   * - ``L.v``
+     - netlist with the stitched scan chains, the top with the slices as instances of ``ltr_slice``
+   * - ``L_lvs.v``
+     - the same netlist with the supply pins ``VDD`` and ``VSS`` of every instance, for LVS
+   * - ``L_func.sdc``, ``L_shift.sdc``
+     - the constraints of each sign-off mode, written as the router and sign-off read them
+   * - ``L.chains``
+     - the scan chains in shift order
+   * - ``L.pins``
+     - the pin order that the floorplan reads, a copy of ``flow/pins/L.pins``
+   * - ``memories.tcl``
+     - the memory list that synthesis and layout read, a copy of ``build/setup/memories.tcl``
+
+Each timing model is written in a session that loads only its own corner, because with several corners loaded every
+model takes the slow corner's clock-to-output, which hides hold misses at the next level up. The models are written
+from the constraints without the input driving cell, whose delay would otherwise be counted into every arc. They are
+also written with ``scan_en`` and ``test_mode`` free, as the layout leaves them, so their arcs from those two ports
+serve the shift mode. In func both must be held at 0, as the func constraints do by case analysis. The top's model
+takes each slice copy from the slice's model of the same corner, so the top's routed timing, and with it the top's
+model, contains paths inside the slices only as the slice's model gives them. Flat timing across both levels is the
+project's own check (``make flat-timing``).
+
+The kit has one set of RC rules, so the three SPEF files of a level hold the same parasitics, apart from the
+rounding of a few coupling values. The kit also ships no layout of ``fakeram_256x64``, so the memories are empty
+cells in the GDS that DRC and LVS take as their LEF pins.
+
+The constraint files choose their mode from the environment variable ``SIGNOFF_MODE``. The delivered SDC of each
+mode was written from them with the routed parasitics loaded at the slow corner, which fixes the reference register
+that each port delay counts from (see Port budgets). Sign-off picks that register again at each corner.
+
+The scan chain file has one line per chain (``chain K scan_in[K] scan_out[K] flops N inverting yes|no``),
+followed by one line for each flop or lockup latch from ``scan_in`` to ``scan_out``. Names inside a slice copy carry
+the instance name with a ``/``, as in ``u_slice_3/g_engine[0].u_dispatch.disp_valid$_DFF_P_``.
+
+``make handoff`` also times the top's model against the top's routed timing at the worst port of each interface
+(see Port budgets). The reports are in ``build/handoff/reports``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Source in func
+     - Period in func
+     - Source in shift
+     - Period in shift
+   * - ``core_clk``
+     - ``core_clk``
+     - the quadrant's core clock
+     - 1.111 ns
+     - the tester's shift clock
+     - 10 ns
+   * - ``ring_clk``
+     - ``ring_clk``
+     - the register ring's clock
+     - 10 ns
+     - the same shift clock as ``core_clk``
+     - 10 ns
+
+In func the two clocks are asynchronous. In shift both pins must carry the same clock, because chain 5 passes from
+the ring-domain flops into the core domain through a lockup latch. The SDC clock names equal the port names. Setup
+uncertainty is 33 ps and hold uncertainty 8 ps, with 5% OCV derates on cells and nets and 10% on the memories.
+
+Each level's clock tree starts at its clock pin. The slice's clock reaches its registers 0.314 ns after the slice's
+pin and the top's 0.601 ns after the top's pin, on average, with 43.6 ps and 25.9 ps of skew (clean-2). The slices'
+registers are clocked 23.5 ps before the top's at SS and 3.7 ps before at FF (clean-3).
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Active
+     - Assertion
+     - Release
+     - Minimum length
+   * - ``core_rst_n``
+     - low
+     - asynchronous
+     - on ``core_clk`` through a two-stage synchronizer, then to each slice as ``rst_n`` from a register
+     - 40 ns, which is 36 ``core_clk`` cycles
+   * - ``ring_rst_n``
+     - low
+     - asynchronous
+     - on ``ring_clk`` through a two-stage synchronizer
+     - 40 ns, which is 4 ``ring_clk`` cycles
+
+Both clocks must run while either reset is low. The two resets may be asserted and released in any order. The
+behaviour of each domain while the other is in reset is given in the interface specification, section Clocks and
+resets. ``core_rst_n`` must also reset the engines' receive buffers and credit logic. After ``core_rst_n`` rises,
+``ing<i>_ready`` and ``mig_ready`` stay low for at most 265 cycles while the directory is initialized.
+
+Only the arrival of the reset pins is timed: each must reach its synchronizer within 1.111 ns
+(``set_max_delay -ignore_clock_latency``), and has no hold check. ``test_mode`` bypasses both synchronizers, so that
+the reset pins reach the logic directly in test.
+
+Port budgets
+------------
+
+A port's budget is the delay outside the top, and the rest of the period is the top's. Inputs are constrained with
+``BUFx2_ASAP7_75t_L`` as their driving cell and outputs with a 10 fF load. The minimum input and output delay is 0
+on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input budget
+     - Output budget
+   * - ingress
+     - ``ing<i>_valid``, ``ing<i>_task``, ``ing<i>_ready``
+     - ``core_clk``
+     - 555 ps
+     - 555 ps
+   * - dispatch
+     - ``disp<e>_valid``, ``disp<e>_task``, ``disp<e>_credit``
+     - ``core_clk``
+     - 444 ps
+     - 444 ps
+   * - migration update
+     - ``mig_valid``, ``mig_update``, ``mig_ready``
+     - ``core_clk``
+     - 500 ps
+     - 500 ps
+   * - register ring
+     - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 4 ns
+     - 4 ns
+   * - test
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - ``core_clk``, and ``ring_clk`` for ``scan_in[5]``
+     - 444 ps
+     - 444 ps
+   * - every port in shift
+     -
+     - both, 10 ns
+     - 4 ns
+     - 4 ns
+
+The budgets count from the clock's mean arrival at the top's own registers, not from the clock pin. Each port delay
+names a register near that mean as its reference. The timing models, like any block model, count from the clock pin,
+so the chip's clock must reach the top's ``core_clk`` pin that much earlier than the registers of the network and
+the engines that face it. The reference register's clock arrives after the pin as below (handoff-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk``, late
+     - ``core_clk``, early
+     - ``ring_clk``, late
+     - ``ring_clk``, early
+   * - SS
+     - 627 ps
+     - 544 ps
+     - 111 ps
+     - 95 ps
+   * - TT
+     - 469 ps
+     - 408 ps
+     - 84 ps
+     - 73 ps
+   * - FF
+     - 380 ps
+     - 332 ps
+     - 69 ps
+     - 60 ps
+
+With that arrival taken out, the top's model gives the routed slack to within 1.3 ps at the worst port of each
+interface at every corner, and is nowhere optimistic by as much as 0.1 ps (handoff-1).
+
+The hold checks of the ingress inputs rely on the driving cell of the constraints. Without it, ``ing4_task[104]``
+misses hold by 21.8 ps at SS (handoff-1), and with ``BUFx2_ASAP7_75t_L`` it meets hold by 13.7 ps (handoff-1). A
+sender that drives these ports faster than that cell must hold its data correspondingly longer.
+
+Pins
+----
+
+Top
+~~~
+
+All signal pins of the top are on the south and north edges. The south edge carries the ingress, dispatch and
+migration pins in the engine array's order. Each slice sits directly above the dispatch pins of its four engines,
+and each dispatch pin lies straight below the slice pin that drives or reads it, on M5 where the slice pin is on M5
+and on M7 where it is on M3. The ingress and migration pins are spread evenly under the central region and the
+north pins over it, alternating between M5 and M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Group, west to east
+     - Pins
+   * - south
+     - dispatch ports of engines 0 to 15, below slices 0 to 3
+     - 1,824
+   * - south
+     - ingress ports 0 to 7, then the migration port, below the central region
+     - 978
+   * - south
+     - dispatch ports of engines 16 to 31, below slices 4 to 7
+     - 1,824
+   * - north
+     - ``ring_in_valid``, ``ring_in_flit[0:63]``, ``ring_out_valid``, ``ring_out_flit[0:63]``, ``core_clk``,
+       ``ring_clk``, ``core_rst_n``, ``ring_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[0:7]``,
+       ``scan_out[0:7]``
+     - 152
+
+Within a port the valid comes first, then the record from bit 0 upward, then the ready or credit. The ingress ports
+run from port 0 to port 7 and the dispatch ports from engine 0 to engine 31, so slice s is above engines 4s to
+4s + 3. The order is kept in the project's top pin order file, which the floorplan reads and checks pin by pin.
+
+Slice
+~~~~~
+
+All slice signal pins are on the south edge and alternate between M5 and M3, spread evenly in the order below from
+west to east. Buses run from bit 0 upward. The order is kept in the project's slice pin order file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Pins
+   * - dispatch 0 and 1
+     - ``disp0_*``, ``disp1_*`` (valid, task, credit)
+     - 228
+   * - crossbar
+     - ``in_valid``, ``in_task``, ``in_home``, ``in_credit``
+     - 116
+   * - clock, reset, test
+     - ``core_clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 12
+   * - migration
+     - ``mig_valid``, ``mig_region``, ``mig_owner``, ``mig_remove``, ``mig_drop``, ``mig_credit``
+     - 34
+   * - register bus
+     - ``reg_valid``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_done``, ``reg_rdata``
+     - 75
+   * - directory control
+     - ``init_busy``, ``dir_idle``, ``dir_init``
+     - 3
+   * - dispatch 2 and 3
+     - ``disp2_*``, ``disp3_*`` (valid, task, credit)
+     - 228
+
+Power
+-----
+
+Both levels have one supply, ``VDD``, and one ground, ``VSS``. The slice brings them out as its M6 straps, which run
+across the whole slice every 4.32 um, and the top joins them from the M7 straps that cross them. The top's mesh
+ends in 1.6 um straps of each net every 10.8 um on M8 and M9, and its LEF gives the M9 straps as its supply pins.
+
+The top is fed at points on M9 under bumps of 16 um. The bumps of each net stand on a 44 um lattice of 15 columns
+by 6 rows, the two nets' lattices half a pitch apart in both directions, and every M9 strap of the net under a bump
+takes up to three points 5.4 um apart. The top's sign-off configuration lists the points as its power sources, 396
+for ``VDD`` and 414 for ``VSS``, and ``make check-power-sources`` compares that list with the power-grid step.
+
+The static IR-drop limit of 3% of each net is shared between the levels, because their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured
+     - Run
+   * - slice
+     - 0.5%
+     - 0.25%
+     - clean-2, sign-off
+   * - top
+     - 2.5%
+     - ``VDD`` 1.92%, ``VSS`` 1.66%
+     - clean-3, ``make check-ir-top``
+   * - both
+     - 3%
+     - 2.17%
+     - clean-3, ``make check-targets``
+
+These drops are estimates. Each slice copy draws its own sign-off run's power of 62.7 mW (clean-2), in which each
+memory is taken at 3 mW with its typical view, and the top's own cells draw their power at a default input activity.
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal routing
+     - Clock tree
+     - Signal pins
+     - Supply
+   * - slice
+     - M2 to M6
+     - M4 to M6
+     - M3 and M5, south edge
+     - rails on M1 and M2, straps on M5 and M6, pins on M6
+   * - top
+     - M2 to M7
+     - M4 to M7
+     - M5 and M7, south and north edges
+     - rails on M1 and M2, straps on M5 to M9, pins on M9
+
+M1 is used inside the cells, and M8 and M9 carry only the power mesh. The memories block M1 to M4 inside the slice.
+On the routed layouts the slice's signals reach up to M6 and the top's up to M7 (clean-2, ``make check-targets``).
+
+Memory list
+-----------
+
+The set-up step (``make setup``) builds the memory list from the macros installed with the ASAP7 kit, with
+``flow/memories.tcl``. The rule drops ``fakeram_256x128``, which the memory release withdraws, and leaves out any
+macro without a Liberty view for each corner. The generated ``build/setup/memories.tcl`` names its generator and
+the macros left out in its first two comment lines. Synthesis and layout take macros only from this list, and a
+netlist check fails on any instance of the withdrawn shape.
+
+The router instantiates only ``fakeram_256x64``, ten in each slice and none in the top. Each macro is ``u_ram``
+inside an ``ltr_sram_256x64`` wrapper, and the wrappers are named by use so that the floorplan finds them by query.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper instance
+     - Use
+     - Per slice
+   * - ``u_dir_ram_0``, ``u_dir_ram_1``
+     - directory words 0 and 1
+     - 2
+   * - ``g_engine[j].u_queue.u_ram_low``, ``g_engine[j].u_queue.u_ram_high``
+     - queue of engine j, record bits 55 to 0 and 111 to 56
+     - 8
+
+The kit gives the macro a typical Liberty view only. It stands for all corners with a 10% derate, so every timing
+figure that involves a macro is an estimate.
+
+Test
+----
+
+The design is full scan. ``scan_en`` selects the scan input of every scan flop and enables every clock gate, and
+``test_mode`` bypasses the two reset synchronizers. To shift, ``scan_en`` and ``test_mode`` are held at 1, both
+resets at 1, and both clock pins carry one 10 ns clock.
+
+Top chain k runs from ``scan_in[k]`` through a strip of the top's own flops, taken from west to east, and then
+through chains 0 to 3 of slice k in series to ``scan_out[k]``. The ring-domain flops head chain 5 and pass to the
+core-clock flops through the lockup latch ``scan_lockup_5``. A chain with an odd number of inverting stages gives
+out the complement of the bits shifted in. The four flops of the two reset synchronizers are on no chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Inverting
+     - Lockup latches
+   * - top 0 and 4
+     - 6,994
+     - no
+     - 0
+   * - top 1, 2, 3, 6 and 7
+     - 6,995
+     - yes
+     - 0
+   * - top 5
+     - 6,995
+     - yes
+     - 1
+   * - slice 0 to 3
+     - 1,198
+     - no
+     - 0
+
+These lengths are traced from the final netlists (handoff-1). Each top chain includes the 4,792 flops of its slice,
+and 55,958 of the 55,962 flops of the top and its slices are on a chain.
+
+Known limits
+------------
+
+The design is not signed off. The slice passes its sign-off run, and the top's run ends open on two items that the
+sign-off command cannot judge (clean-3). Every open item stands in ``signoff/pending`` with its figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Item
+     - Figure
+     - Run
+   * - top power and IR drop in sign-off
+     - the command stops on the memories' power inside the slices; the project's own check stands in (see Power)
+     - clean-3
+   * - sustained rate at ``INGRESS_FIFO_DEPTH`` = 4
+     - 6,858 tasks per 1,000 cycles against 7,950; the layouts are built at 12
+     - clean-3
+   * - second draw of mutants at the top
+     - 27 of 30 caught
+     - mutants-seed2-2
+   * - hold margin
+     - top +0.8 ps on a scan link; flat timing across the levels setup +0.009 ns and hold +0.001 ns at SS
+     - clean-2, flat-5
+   * - ingress hold without the driving cell
+     - ``ing4_task[104]`` misses by 21.8 ps at SS (see Port budgets)
+     - handoff-1
+
+Timing figures that involve a memory and all IR-drop figures are estimates, because the memory has a typical view
+only. The top's timing models leave out the path exceptions that name an end point, here the delay bounds and hold
+false paths between ``core_clk`` and ``ring_clk``, so they can be tighter than the layout where a port's path
+crosses between the two clocks.
 
 Slice ports
 -----------
 
 Each slice port is registered within a few micrometres of its pin on the slice side, and the top drives and samples
-it from registers. The slice gets 30% of the core period at its pins and the top 70%.
+it from registers. The slice gets 30% of the core period at its pins and the top 70%, which makes the slice's port
+budgets 778 ps in func and 7 ns in shift.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +473,7 @@ it from registers. The slice gets 30% of the core period at its pins and the top
        asynchronous one.
    * - ``scan_en``
      - in
-     - scan shift enable, to the test enable of the clock gates
+     - scan shift enable, to the scan flops and the test enable of the clock gates
    * - ``test_mode``
      - in
      - unused in the slice
@@ -78,9 +522,6 @@ it from registers. The slice gets 30% of the core period at its pins and the top
      - in
      - credit return from engine j, as the interface specification's dispatch ports
 
-Credits between top and slice
------------------------------
-
 Tasks and updates cross from the top to a slice over credits. The top holds one counter per slice for each.
 
 .. list-table::
@@ -100,144 +541,15 @@ The task counter starts one above the FIFO depth because the slice input registe
 full and so counts as one more entry. The top sends a task or update only while its counter is above 0. The sizes
 are given in the specification, section Sizes, and are included in both levels from the same file.
 
-Resets and the directory
-------------------------
-
 After ``rst_n`` is released the slice runs its initialization walk, and the top keeps its ingress and migration
 ports closed until all slices have lowered ``init_busy``. For a hash-mask change the top closes those ports, waits
 until all slices assert ``dir_idle`` and the top's pipelines are empty, switches the masks, pulses ``dir_init``
-and waits again for ``init_busy`` to fall. The engines' receive buffers and credit logic must be reset by the same
-``core_rst_n`` as the router.
-
-Slice pin order
----------------
-
-All slice signal pins are on the south edge and alternate between M5 and M3, spread evenly in the order below from
-west to east. Buses run from bit 0 upward. The order is kept in the project's slice pin order file, which the
-floorplan script reads.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - Ports
-     - Pins
-   * - dispatch 0 and 1
-     - ``disp0_*``, ``disp1_*`` (valid, task, credit)
-     - 228
-   * - crossbar
-     - ``in_valid``, ``in_task``, ``in_home``, ``in_credit``
-     - 116
-   * - clock, reset, test
-     - ``core_clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - 12
-   * - migration
-     - ``mig_valid``, ``mig_region``, ``mig_owner``, ``mig_remove``, ``mig_drop``, ``mig_credit``
-     - 34
-   * - register bus
-     - ``reg_valid``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_done``, ``reg_rdata``
-     - 75
-   * - directory control
-     - ``init_busy``, ``dir_idle``, ``dir_init``
-     - 3
-   * - dispatch 2 and 3
-     - ``disp2_*``, ``disp3_*`` (valid, task, credit)
-     - 228
-
-The slice brings its supply pins out on M6.
-
-Top pin order
--------------
-
-The south edge carries the ingress, dispatch and migration pins in the engine array's order. The north edge carries
-the ring, clock, reset and test pins. Each slice is placed directly above its dispatch pins.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Group, west to east
-     - Pins
-   * - south
-     - dispatch ports of engines 0 to 15 (below slices 0 to 3)
-     - 1,824
-   * - south
-     - ingress ports 0 to 7 and the migration port (below the central region)
-     - 978
-   * - south
-     - dispatch ports of engines 16 to 31 (below slices 4 to 7)
-     - 1,824
-   * - north
-     - ``ring_in_*``, ``ring_out_*``, ``core_clk``, ``ring_clk``, ``core_rst_n``, ``ring_rst_n``, ``scan_en``,
-       ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - 152
-
-Within a port the valid comes first, then the record from bit 0 upward, then the ready or credit. The power mesh on M8
-and M9 is fed at the points on M9 that the top's sign-off configuration lists.
-
-Memory list
------------
-
-The flow's setup step builds the memory list from the macros installed with the ASAP7 kit and drops the withdrawn
-``fakeram_256x128``. It also leaves out any macro without a Liberty view for the corners. Synthesis and the layout
-take macros only from this list, and a netlist check fails on any instance of the withdrawn shape.
-
-The router instantiates only ``fakeram_256x64``, ten in each slice and none in the top. Each macro is ``u_ram``
-inside an ``ltr_sram_256x64`` wrapper, and the wrappers are named by use so that the floorplan finds them by query.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Wrapper instance
-     - Use
-     - Per slice
-   * - ``u_dir_ram_0``, ``u_dir_ram_1``
-     - directory words 0 and 1
-     - 2
-   * - ``g_engine[j].u_queue.u_ram_low``, ``g_engine[j].u_queue.u_ram_high``
-     - queue of engine j, record bits 55 to 0 and 111 to 56
-     - 8
-
-The kit gives the macro a typical Liberty view only. It stands for all corners, with a 10% derate, so timing figures
-that involve a macro are estimates.
-
-Hand-off views
---------------
-
-Each level is handed off with the views below, made from its final routed layout.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Slice
-     - Top
-   * - GDS
-     - with the macros merged
-     - with the slices and macros merged
-   * - LEF
-     - abstract for the top
-     - abstract
-   * - Liberty
-     - one per corner, from an SDC without driving cells
-     - one per corner
-   * - netlist
-     - with scan chains
-     - with scan chains, slices as instances
-   * - SPEF
-     - one per corner
-     - one per corner
-   * - SDC
-     - ``constraints/ltr_slice.sdc``
-     - ``constraints/ltr_top.sdc``
-
-``make views-slice`` builds the slice's views and ``make gds-top`` the top's GDS. The top's SPEF is the one
-extraction that the finish stage writes (``build/pnr/ltr_top/final.spef``), because the kit has one set of RC rules.
+and waits again for ``init_busy`` to fall.
 
 Building
 --------
 
-Generated files go under ``build/``. The steps so far are these make targets.
+Generated files go under ``build/``.
 
 .. list-table::
    :header-rows: 1
@@ -246,22 +558,19 @@ Generated files go under ``build/``. The steps so far are these make targets.
      - Result
    * - ``setup``
      - memory list in ``build/setup/``
-   * - ``synth-slice``
-     - slice netlist in ``build/synth/slice/``, with the shape check and the SLVT share
-   * - ``synth-top``
-     - top netlist in ``build/synth/top/``, with the slice as a black box
-   * - ``check-shape``
-     - shape check on all netlists built, after it is seen to reject a bad netlist
-   * - ``eq-slice``
-     - equivalence of the slice netlist with the RTL
-   * - ``early-slice``, ``early-top``
-     - early sign-off on the placed layout, or on the netlist before placement
-   * - ``validate``, ``lock``
-     - reads the sign-off configurations and compares the locked limits
+   * - ``synth-slice``, ``synth-top``
+     - each level's netlist in ``build/synth/``, with the shape check and the SLVT share; the top with the slice as
+       a black box
    * - ``place-slice``, ``route-slice``, ``views-slice``
-     - the slice through detailed placement, routing and its hand-off views
+     - the slice through detailed placement, routing and its timing views
    * - ``place-top``, ``route-top``, ``gds-top``
      - the top through detailed placement, routing and its GDS merged with the slices'
+   * - ``handoff``
+     - the hand-off views of both levels in ``build/handoff/``, and the top's model timed against its layout
+   * - ``handoff-timing-cases``
+     - shows the timing of the top's model failing on a missing model and on a port that the model lacks
+   * - ``check-shape``, ``eq-slice``, ``early-slice``, ``early-top``, ``validate``, ``lock``
+     - the withdrawn-shape check, the slice's equivalence, early sign-off, and the configuration checks
    * - ``bench``, ``bench-depth``, ``model``
      - the testbench runs, the workload at FIFO depths 4 and 12, and the Murphi models
    * - ``check-scan-slice``, ``check-scan-top``, ``check-xprop``, ``check-ir-top``, ``check-targets``,
