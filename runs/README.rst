@@ -324,3 +324,14 @@ build folder of each run is under ``build/`` and is not committed, so the commit
      - 0
      - slice SIGNOFF PASS; top SIGNOFF OPEN (power, ir); figures as clean-2
      - `make signoff <make-signoff.rst>`_
+   * - handoff-1
+     - edd9c34
+     - both
+     - hand-off views from the routed databases of clean-3 (``make handoff``)
+     -
+     -
+     -
+     -
+     -
+     - top Liberty within 1.3 ps of the routed top at 16 ports in each corner
+     - `hand-off views <handoff-1.rst>`_
