@@ -429,16 +429,17 @@ sign-off command cannot judge (clean-3). Every open item stands in ``signoff/pen
      - Figure
      - Run
    * - top power and IR drop in sign-off
-     - the command stops on the memories' power inside the slices; the project's own check stands in (see Power)
+     - The command stopped on the memories' power inside the slices, and the project's own check stands in (see
+       Power). The locked limits have since dropped the top's memory power, and no whole run has followed.
      - clean-3
    * - sustained rate at ``INGRESS_FIFO_DEPTH`` = 4
-     - 6,858 tasks per 1,000 cycles against 7,950; the layouts are built at 12
+     - 6,858 tasks per 1,000 cycles against 7,950, at a depth that the layouts do not use (they are built at 12)
      - clean-3
    * - second draw of mutants at the top
      - 27 of 30 caught
      - mutants-seed2-2
    * - hold margin
-     - top +0.8 ps on a scan link; flat timing across the levels setup +0.009 ns and hold +0.001 ns at SS
+     - top hold +0.8 ps on a scan link, and flat timing across the levels setup +0.009 ns and hold +0.001 ns at SS
      - clean-2, flat-5
    * - ingress hold without the driving cell
      - ``ing4_task[104]`` misses by 21.8 ps at SS (see Port budgets)
@@ -559,7 +560,7 @@ Generated files go under ``build/``.
    * - ``setup``
      - memory list in ``build/setup/``
    * - ``synth-slice``, ``synth-top``
-     - each level's netlist in ``build/synth/``, with the shape check and the SLVT share; the top with the slice as
+     - each level's netlist in ``build/synth/``, with the shape check and the SLVT share, the top with the slice as
        a black box
    * - ``place-slice``, ``route-slice``, ``views-slice``
      - the slice through detailed placement, routing and its timing views

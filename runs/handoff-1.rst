@@ -12,7 +12,7 @@ The run held both final databases with make's ``-o``. The memory list now opens 
 synthesis and layout stamp hashes the list, so make would otherwise have rebuilt both levels from synthesis on a
 list whose macros are unchanged. A recomputation of every stamp differs from the stored one only in the list's
 hash. The slice's corner views, written again by the changed views script, are byte for byte the views that the
-top was laid out with. The GDS merges ran again because the merge script is newer than the last merge; a second
+top was laid out with. The GDS merges ran again because the merge script is newer than the last merge. A second
 merge of the slice differs from the first only in the date fields of its cell headers, and the top's GDS has the
 same size as before.
 
