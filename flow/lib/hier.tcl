@@ -110,19 +110,63 @@ proc order_north_to_south {insts} {
   return $ordered
 }
 
-# no segment may end on a synchronizer's first stage
+# north to south one clock domain at a time, each domain in the same direction
+proc order_by_domain {insts} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend keyed [list [expr {-$y}] $inst]
+  }
+  set ordered {}
+  foreach group [domain_groups $keyed] {
+    foreach entry [lsort -integer -index 0 $group] {
+      lappend ordered [lindex $entry 1]
+    }
+  }
+  return $ordered
+}
+
+# No segment may end on a synchronizer's first stage, nor on a flop whose output
+# already reaches a slice pin, because the slice's timing model cannot know that
+# two of its inputs on one net switch together.
 proc move_sync_off_end {chain sync_pattern} {
-  set end [expr {[llength $chain] - 1}]
-  while {$end > 0 && [string match $sync_pattern [[lindex $chain $end] getName]]} {
-    set chain [lreplace $chain [expr {$end - 1}] $end [lindex $chain $end] [lindex $chain [expr {$end - 1}]]]
-    incr end -1
+  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $chain $index]
+    if {![string match $sync_pattern [$inst getName]] && ![drives_block_pin $inst]} {
+      return [concat [lreplace $chain $index $index] [list $inst]]
+    }
   }
   return $chain
 }
 
-# chain k takes the k-th strip of top flops from the west, north to south,
-# then the chains of slice k in series; the ring flops head the chain whose
-# strip holds them, behind a lockup latch that opens on the low ring clock
+# through the buffers and inverters that synthesis and the swap put behind a flop
+proc drives_block_pin {inst} {
+  set nets [list [[$inst findITerm QN] getNet]]
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$load isBlock]} {
+          return 1
+        }
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)x} [[$load getMaster] getName]]} {
+          lappend next [[$load findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+
+# chain k takes the k-th strip of top flops from the west, north to south one
+# clock domain at a time, then the chains of slice k in series; the ring flops
+# head the chain whose strip holds them, behind a lockup latch that opens on
+# the low ring clock
 proc stitch_top_chains {in_ports out_ports slices slice_chains ring_flops lockup_master sync_pattern} {
   set block [ord::get_db_block]
   set chains [llength $in_ports]
@@ -172,7 +216,7 @@ proc stitch_top_chains {in_ports out_ports slices slice_chains ring_flops lockup
       lappend strip [lindex $entry 1]
     }
     incr first $share
-    set chain [move_sync_off_end [order_north_to_south $strip] $sync_pattern]
+    set chain [move_sync_off_end [order_by_domain $strip] $sync_pattern]
 
     set previous_net [port_net [lindex $in_ports $k]]
     if {$k == $ring_chain} {

@@ -141,9 +141,57 @@ proc scan_flops {} {
   return $flops
 }
 
+# the clock gate that a flop sits behind, or the clock port
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set stage [$driver getInst]
+    if {[string match ICG* [[$stage getMaster] getName]]} {
+      return [$stage getName]
+    }
+    set input [$stage findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Flops behind different clock gates sit on branches of the tree whose latency
+# differs by up to the skew bound, and a scan link between them needs hold
+# buffers. Each chain therefore runs through one gate's flops at a time.
+# Entries are {position inst}; the groups come sorted by mean position.
+proc domain_groups {entries} {
+  set groups [dict create]
+  foreach entry $entries {
+    dict lappend groups [clock_domain [lindex $entry 1]] $entry
+  }
+  set keyed {}
+  dict for {domain members} $groups {
+    set sum 0.0
+    foreach entry $members {
+      set sum [expr {$sum + [lindex $entry 0]}]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] $members]
+  }
+  set ordered {}
+  foreach group [lsort -real -index 0 $keyed] {
+    lappend ordered [lindex $group 1]
+  }
+  return $ordered
+}
+
 # chains take equal strips of the die, sorted by x, and run out from the
-# pin edge along one half of their strip and back along the other, so both
-# ends of every chain sit near the scan pins
+# pin edge through every other clock domain of their strip and back through
+# the rest, so both ends of every chain sit near the scan pins
 proc stitch_scan_chains {in_ports out_ports sync_pattern {edge south}} {
   set block [ord::get_db_block]
   set keyed {}
@@ -159,13 +207,24 @@ proc stitch_scan_chains {in_ports out_ports sync_pattern {edge south}} {
   set total [llength $keyed]
   set lengths {}
   for {set k 0} {$k < $chains} {incr k} {
-    set strip [lrange $keyed [expr {$k * $total / $chains}] [expr {($k + 1) * $total / $chains - 1}]]
-    set half [expr {[llength $strip] / 2}]
-    set outward [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
-    set inward [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
+    set strip {}
+    foreach entry [lrange $keyed [expr {$k * $total / $chains}] [expr {($k + 1) * $total / $chains - 1}]] {
+      lappend strip [lrange $entry 1 2]
+    }
+    set outward {}
+    set inward {}
+    set index 0
+    foreach group [domain_groups $strip] {
+      if {$index % 2 == 0} {
+        lappend outward {*}[lsort -integer -index 0 $group]
+      } else {
+        set inward [concat [lsort -integer -decreasing -index 0 $group] $inward]
+      }
+      incr index
+    }
     set chain {}
     foreach entry [concat $outward $inward] {
-      lappend chain [lindex $entry 2]
+      lappend chain [lindex $entry 1]
     }
 
     # a chain must not end on a synchronizer's first stage
