@@ -121,7 +121,7 @@ $(eval $(call slice_stage,6_detail_place,detail_place,$(SLICE_PNR)/5_scan_stitch
 place-slice: $(SLICE_PNR)/6_detail_place.odb
 
 # slice clock tree, routing and hand-off views
-SLICE_LATE := flow/ltr_slice/corners.tcl tools/hooks/clock_tree.tcl
+SLICE_LATE := flow/ltr_slice/corners.tcl tools/hooks/clock_tree.tcl tools/hooks/hold_repair.tcl
 
 $(eval $(call slice_stage,7_clock,clock,$(SLICE_PNR)/6_detail_place.odb $(SLICE_LATE)))
 $(eval $(call slice_stage,8_route,route,$(SLICE_PNR)/7_clock.odb $(SLICE_LATE)))
@@ -203,5 +203,6 @@ signoff:
 include tb/sim_checks.mk
 include tools/pnr.mk
 include tools/pnr_top.mk
+include tools/correlate.mk
 include tools/checks.mk
 include scripts/checks.mk

@@ -146,15 +146,15 @@ set ::clock_tree_built 1
 load_constraints
 report_corner_timing 7_clock_tree placement
 
-# Setup at the slow corner, hold at the fast one. Sign-off has read hold up to
-# 10 ps worse than this flow behind the clock gates, and setup about 30 ps worse
-# here than after routing, hence the margins.
+# Setup at the slow corner, hold at the fast one. Setup reads about 30 ps worse
+# here than after routing, hence its margin. Hold is repaired here only where it
+# misses, and the margin for the extraction is paid on the routed wires.
 set setup_margin 30
-set hold_margin 25
+set hold_margin 0
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+repair_hold $hold_margin
 
 detailed_placement
 optimize_mirroring

@@ -88,3 +88,17 @@ proc report_corner_timing {stage parasitics} {
   report_clock_skew -digits 3
   return [list $setup $hold]
 }
+
+# the router's own hold repair options come from its hook
+set hold_repair_options {}
+set hook [file join $flow_dir .. tools hooks hold_repair.tcl]
+if {[file exists $hook]} {
+  source $hook
+}
+
+# only hold repair may take the delay cells
+proc repair_hold {margin} {
+  unset_dont_use [get_lib_cells $::delay_cells]
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 30 {*}$::hold_repair_options
+  set_dont_use [get_lib_cells $::delay_cells]
+}

@@ -8,11 +8,11 @@ report_corner_timing 8_global_route global_routing
 
 # repair on the global routes, rerouting only what changed
 set setup_margin 15
-set hold_margin 20
+set hold_margin 12
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/8_route.congestion.rpt
 check_placement -verbose -report_file_name $report_dir/8_route.placement.rpt

@@ -27,6 +27,8 @@ foreach vt {L SL R} {
   }
 }
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# the kit's delay cells, which only hold repair takes
+set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # memories come from the project's memory list only
 source $::env(MEMORY_LIST)

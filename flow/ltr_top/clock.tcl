@@ -86,10 +86,12 @@ set ::clock_tree_built 1
 load_constraints
 report_corner_timing 7_clock_tree placement
 
-# setup at the slow corner, hold at the fast one
+# Setup at the slow corner, hold at the fast one. Placement estimates miss the
+# clock tree's latency by up to 25 ps, so hold is repaired here only where it
+# misses, and its margins are paid on the global routes.
 set setup_margin 30
-set hold_margin 15
-set scan_hold_margin 5
+set hold_margin 0
+set scan_hold_margin 0
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin

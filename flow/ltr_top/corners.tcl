@@ -121,13 +121,14 @@ if {[file exists $hook]} {
   source $hook
 }
 
-# Functional paths keep the full hold margin and the scan links into SI pins get a smaller one. Those links run
-# between neighbouring flops, mostly on one leaf net, and before the tree 8,100 of the 17,600 links met hold by
-# 5 to 15 ps.
+# Functional paths and the scan links into SI pins get margins of their own, each the largest difference between
+# this flow's hold slack and sign-off's measured on the same layout (see the specification, section on hold).
 proc repair_hold {margin scan_margin} {
+  unset_dont_use [get_lib_cells $::delay_cells]
   set scan_flops [get_lib_cells -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"]]
   set_disable_timing -from CLK -to SI $scan_flops
   repair_timing -hold -hold_margin $margin -max_buffer_percent 30 {*}$::hold_repair_options
   unset_disable_timing -from CLK -to SI $scan_flops
   repair_timing -hold -hold_margin $scan_margin -max_buffer_percent 30 {*}$::hold_repair_options
+  set_dont_use [get_lib_cells $::delay_cells]
 }

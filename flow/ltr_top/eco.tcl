@@ -5,14 +5,16 @@ open_corners 8_route {slow fast}
 read_extracted 9_eco_before
 lassign [report_corner_timing 9_eco_before none] setup hold
 
-# Only the misses left after routing are repaired here, and only the nets that
-# the repair touches are routed again.
-if {$setup < 0 || $hold < 0} {
+# The router's extraction reads hold up to 10 ps better than sign-off's on the
+# same layout, 8 ps on the scan links, so those margins are paid here on the
+# routed wires. Only the nets that the repair touches are routed again.
+set hold_margin 10
+set scan_hold_margin 8
+if {$setup < 0 || $hold < $hold_margin * 1e-3} {
   set setup_margin 5
-  set hold_margin 5
   global_route -start_incremental
   repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
+  repair_hold $hold_margin $scan_hold_margin
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $report_dir/9_eco.drc.rpt -top_routing_layer M7 -verbose 1

@@ -9,7 +9,7 @@ report_corner_timing 8_global_route global_routing
 # repair on the global routes, rerouting only what changed
 set setup_margin 15
 set hold_margin 10
-set scan_hold_margin 5
+set scan_hold_margin 8
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin

@@ -28,6 +28,8 @@ foreach vt {L SL R} {
   }
 }
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# the kit's delay cells, which only hold repair takes
+set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # hardened slice, abstract and slow timing view
 set slice_master ltr_slice
