@@ -41,8 +41,7 @@ proc own_drop {path} {
 }
 
 # static IR drop of both levels, which add
-# Sign-off measures no drop at the top while its limits give a memory power and the top holds no memory, so the
-# top's figure can come from the project's own analysis of the top's grid.
+# Given a summary of the project's own analysis of the top's grid, it stands in where the top's report has no drop.
 set total 0.0
 set complete 1
 foreach {level path} [list slice $slice_report top $top_report] {

@@ -21,10 +21,9 @@ check-targets-slice:
 check-targets-top:
 	$(call check_targets,ltr_top,$(TOP_PNR)/final.def,final,$(TOP_PNR),$(CHECKS)/top_final.log)
 
-# The top's drop comes from the sign-off report where it has one, else from check-ir-top's summary.
+# both levels' drops come from their sign-off reports
 check-levels: flat-timing
-	tclsh scripts/check_levels.tcl build/signoff/ltr_slice/report.json build/signoff/ltr_top/report.json $(CHECKS)/flat \
-	  $(CHECKS)/ir_top.txt
+	tclsh scripts/check_levels.tcl build/signoff/ltr_slice/report.json build/signoff/ltr_top/report.json $(CHECKS)/flat
 
 flat-timing: $(FLAT_RUNS)
 
@@ -32,9 +31,9 @@ $(CHECKS)/flat/%.txt: FORCE
 	$(call flat_timing,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(@D),$(TOP_FINAL_NETLIST),\
 	  $(call TOP_FINAL_SPEF,$(word 2,$(subst _, ,$*))))
 
-# static IR drop of the top's grid
-# Sign-off stops before the top's drop, because its limits give a memory power and the top holds no memory. Each
-# slice copy draws its own sign-off run's power instead, memories included, at the typical corner's supply.
+# static IR drop of the top's grid, a cross-check of sign-off's figure
+# Each slice copy draws its own sign-off run's power, memories included, on its supply pins, at the typical
+# corner's supply, and the top's cells take a default activity.
 IR_TOP_DB ?= $(TOP_PNR)/final.odb
 IR_POWER_TABLE ?= runs/signoff.csv
 IR_SUPPLY_V := 0.7

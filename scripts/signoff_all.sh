@@ -38,6 +38,7 @@ step signoff-slice signoff_whole signoff/ltr_slice.toml build/signoff/ltr_slice
 step layout-top make gds-top
 step power-sources make check-power-sources
 step signoff-top signoff_whole signoff/ltr_top.toml build/signoff/ltr_top
+step handoff make handoff
 
 # the project's own checks
 step shape make check-shape
@@ -45,7 +46,6 @@ step floorplan-slice make check-floorplan-slice
 step scan-slice make check-scan-slice
 step scan-top make check-scan-top
 step xprop make check-xprop
-step ir-top make check-ir-top
 step targets make check-targets
 step workload-depths make bench-depth
 
