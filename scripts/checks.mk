@@ -125,3 +125,27 @@ flat-timing-cases:
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -s $(CHECKS)/cases/flat/func_slow.txt TOP_FINAL_NETLIST=$(CHECKS)/cases/no_such_top.v \
 	  CHECKS=$(CHECKS)/cases > $(CHECKS)/cases/flat_missing.log 2>&1
 	grep -q 'FAIL flat timing: netlist of ltr_top missing' $(CHECKS)/cases/flat_missing.log
+
+# worst setup paths at SS and hold paths at FF of both levels, from their sign-off reports
+WORST_PATHS := build/checks/worst_paths
+WORST_PATHS_CASE := $(WORST_PATHS)/cases/truncated
+
+.PHONY: worst-paths worst-paths-cases
+worst-paths:
+	@mkdir -p $(WORST_PATHS)
+	python3 scripts/worst_paths.py build/signoff/ltr_slice --output $(WORST_PATHS)/ltr_slice.rst
+	python3 scripts/worst_paths.py build/signoff/ltr_top --output $(WORST_PATHS)/ltr_top.rst
+
+# The slice's reports must pass as copied, and fail once the first setup report is cut inside its first path.
+worst-paths-cases:
+	rm -rf $(WORST_PATHS_CASE)
+	for mode in func shift; do for corner in SS FF; do \
+	  mkdir -p $(WORST_PATHS_CASE)/timing/$$mode/$$corner && \
+	  cp build/signoff/ltr_slice/timing/$$mode/$$corner/setup.rpt build/signoff/ltr_slice/timing/$$mode/$$corner/hold.rpt \
+	    build/signoff/ltr_slice/timing/$$mode/$$corner/sta.tsv $(WORST_PATHS_CASE)/timing/$$mode/$$corner/ || exit 1; \
+	done; done
+	python3 scripts/worst_paths.py $(WORST_PATHS_CASE) > $(WORST_PATHS)/cases/whole.log
+	head -n 20 build/signoff/ltr_slice/timing/func/SS/setup.rpt > $(WORST_PATHS_CASE)/timing/func/SS/setup.rpt
+	! python3 scripts/worst_paths.py $(WORST_PATHS_CASE) > $(WORST_PATHS)/cases/truncated.log 2>&1
+	grep -q '^FAIL worst paths: $(WORST_PATHS_CASE)/timing/func/SS/setup.rpt:1: path ends before its data arrival time' \
+	  $(WORST_PATHS)/cases/truncated.log
