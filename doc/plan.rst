@@ -635,6 +635,67 @@ from the east edge. The top's own IR check (``make check-ir-top``) read 4.37% on
 30 mW that the estimate above started from. Denser M8 straps and the fuller lattice bring the top to 1.92% on VDD and
 1.58% on VSS (run ir-2), which with the slice's 0.25% is 2.17% of the 3% limit.
 
+Hold margins
+~~~~~~~~~~~~
+
+Hold is repaired three times in the flow of each level: after the clock tree on placement estimates, before
+detailed routing on global routes, and on the routed layout with the router's extraction. Each repair keeps a margin
+that covers the difference between the flow's hold slack and sign-off's, measured on the same routed layout at FF
+with ``make correlate-slice`` and ``make correlate-top``. On sign-off's own SPEF the flow's timer agrees with
+sign-off to 0.1 ps at the slice's worst ends, so the differences come from the parasitics that the flow reads at each
+point. The table gives the flow's slack minus sign-off's at the ends under 40 ps at sign-off, as 99th percentile and
+largest value, on the layouts of clean-3 (run hold-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair
+     - Parasitics
+     - Slice, SI pins
+     - Slice, other ends
+     - Top, SI pins
+     - Top, other ends
+     - Margin, slice
+     - Margin, top (SI pins)
+   * - after the clock tree
+     - placement estimates
+     - 17.3 / 26.0 ps
+     - 24.2 / 27.2 ps
+     - 8.3 / 36.1 ps
+     - 21.0 / 30.9 ps
+     - 0
+     - 0 (0)
+   * - before detailed routing
+     - global routes
+     - 9.7 / 19.3 ps
+     - 13.5 / 17.8 ps
+     - 8.8 / 19.7 ps
+     - 11.0 / 28.2 ps
+     - 12 ps
+     - 10 ps (8 ps)
+   * - after routing
+     - router's extraction
+     - 7.8 / 10.0 ps
+     - 9.7 / 10.6 ps
+     - 4.2 / 7.9 ps
+     - 7.3 / 10.1 ps
+     - 10 ps
+     - 10 ps (8 ps)
+
+Placement estimates take every clock wire at the resistance of M5 and miss the latency behind the slice's FIFO clock
+gates by 17 to 26 ps, against 6 to 14 ps elsewhere, so hold is repaired there only where it misses. Global routes
+place the clock wires on their layers and bring the spread of clock arrivals to within 9 ps, and their margin is
+the 99th percentile. The router's extraction gives about 12% more capacitance than sign-off's (median over the
+slice's nets, resistance within 2%), so sign-off reads hold up to about 10 ps worse on the routed layout, and the
+last repair keeps that much. The margins of the previous flow (25 ps after the clock tree and 20 ps on global
+routes in the slice) were each larger than the difference at their point, and most of the 6,099 hold buffers of the
+slice went to scan links that met hold by 10 to 25 ps.
+
+Scan links need little margin once both ends share a clock branch. Each chain is stitched through the flops of one
+clock gate at a time, which left 33 of the slice's 4,350 flop-to-flop links and 100 of the top's 17,100 between
+different gates, against 2,470 and 13,730 before. The kit's delay cells (``HB1xp67`` to ``HB4xp67``) are offered to
+hold repair alone. At FF an ``HB4xp67`` delays about 34 ps, as much as three ``BUFx2``, in 1.4 times the area of one.
+
 RTL freeze
 ----------
 

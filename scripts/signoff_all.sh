@@ -39,6 +39,7 @@ step layout-top make gds-top
 step power-sources make check-power-sources
 step signoff-top signoff_whole signoff/ltr_top.toml build/signoff/ltr_top
 step handoff make handoff
+step worst-paths make worst-paths
 
 # the project's own checks
 step shape make check-shape

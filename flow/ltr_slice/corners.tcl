@@ -96,9 +96,10 @@ if {[file exists $hook]} {
   source $hook
 }
 
-# only hold repair may take the delay cells
+# Only hold repair may take the delay cells. Their drive is weak, so slews are repaired again behind them.
 proc repair_hold {margin} {
   unset_dont_use [get_lib_cells $::delay_cells]
   repair_timing -hold -hold_margin $margin -max_buffer_percent 30 {*}$::hold_repair_options
   set_dont_use [get_lib_cells $::delay_cells]
+  repair_design
 }

@@ -122,7 +122,8 @@ if {[file exists $hook]} {
 }
 
 # Functional paths and the scan links into SI pins get margins of their own, each the largest difference between
-# this flow's hold slack and sign-off's measured on the same layout (see the specification, section on hold).
+# this flow's hold slack and sign-off's measured on the same layout (see the specification, section Hold margins).
+# The delay cells' drive is weak, so slews are repaired again behind them.
 proc repair_hold {margin scan_margin} {
   unset_dont_use [get_lib_cells $::delay_cells]
   set scan_flops [get_lib_cells -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"]]
@@ -131,4 +132,5 @@ proc repair_hold {margin scan_margin} {
   unset_disable_timing -from CLK -to SI $scan_flops
   repair_timing -hold -hold_margin $scan_margin -max_buffer_percent 30 {*}$::hold_repair_options
   set_dont_use [get_lib_cells $::delay_cells]
+  repair_design
 }
