@@ -335,3 +335,25 @@ build folder of each run is under ``build/`` and is not committed, so the commit
      -
      - top Liberty within 1.3 ps of the routed top at 16 ports in each corner
      - `hand-off views <handoff-1.rst>`_
+   * - top-power-1
+     - 6e41e12
+     - top
+     - sign-off power and IR checks alone, on the routed top of clean-3
+     -
+     -
+     -
+     -
+     -
+     - 527.1 mW; IR drop VDD 2.21%, VSS 1.99% (limit 2.5%)
+     - `top power and IR drop <top-power-1.rst>`_
+   * - hold-1
+     - 51ad43b
+     - both
+     - the flow's hold slack against sign-off's on the layouts of clean-3 (``make correlate-slice correlate-top``)
+     -
+     -
+     -
+     -
+     -
+     - differences up to 27 ps (placement), 28 ps (global routes), 10.6 ps (extraction)
+     - `hold correlation <hold-1.rst>`_
