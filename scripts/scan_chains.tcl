@@ -195,7 +195,7 @@ proc trace_back {module net} {
       set net [dict get $pins SI]
     } elseif {[regexp {^(BUF|HB)} $cell]} {
       set net [dict get $pins A]
-    } elseif {[regexp {^INV} $cell]} {
+    } elseif {[regexp {^(INV|CKINV)} $cell]} {
       incr inversions
       set net [dict get $pins A]
     } elseif {[regexp {^(DLL|DHL)} $cell] && $pin eq "Q"} {
