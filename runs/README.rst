@@ -357,3 +357,14 @@ build folder of each run is under ``build/`` and is not committed, so the commit
      -
      - differences up to 27 ps (placement), 28 ps (global routes), 10.6 ps (extraction)
      - `hold correlation <hold-1.rst>`_
+   * - clean-4
+     - 1ec2049
+     - both
+     - make signoff from a clean checkout, with --record, signoff 1.6d
+     - +0.003 (slice), +0.051 (top)
+     - 0
+     - +0.009 (slice), +0.004 (top)
+     - 0
+     - 0
+     - slice and top SIGNOFF PASS; 21,110 and 60,135 placed cells; hand-off step failed on the chain list
+     - `make signoff <make-signoff.rst>`_, `hold repair <hold-2.rst>`_

@@ -133,3 +133,52 @@ The own checks on this build::
 
 The workload at ``INGRESS_FIFO_DEPTH`` = 4 misses the rate, as listed in signoff/pending; it is the only failure of
 ``make signoff`` besides the top's OPEN verdict.
+
+clean-4 (commit 1ec2049)
+------------------------
+
+The fourth clean run judged the layouts of the new hold repair (run hold-1) with the locked limits that give the
+top no memory power and both levels a die-area goal. It took 1 h 56 min with signoff 1.6d, of which the top's
+sign-off took 1 h 41 min. Both levels were rebuilt from synthesis, and their netlists equal those of the working
+build byte for byte. The steps of ``make signoff``::
+
+  PASS layout-slice (133 s)
+  PASS signoff-slice (288 s)
+  PASS layout-top (249 s)
+  PASS power-sources (1 s)
+  PASS signoff-top (6067 s)
+  FAIL handoff (2 s)
+  PASS worst-paths, shape, floorplan-slice, scan-slice, scan-top, xprop, targets
+  FAIL workload-depths (110 s)
+  12 passed, 2 failed
+
+The sign-off verdicts::
+
+  SIGNOFF PASS ltr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS ltr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  PASS  ir           2 of 2 items passed, 5606 s
+  figures (top): setup_slack_ns=0.050585 hold_slack_ns=0.00382 power_mw=524.78 cell_area_um2=11113
+
+The hand-off step stopped at its scan chain list, which traced the routed slice's ``scan_out[0]`` to a
+``CKINVDCx16`` pair that slew repair had put there and that the trace did not know as an inverter::
+
+  FAIL chain 0: ltr_slice: the chain behind scan_out[0] meets rebuffer3139 (CKINVDCx16_ASAP7_75t_R) at pin Y
+
+The pair does not invert, so the chain is whole, but its list could not be written. The shift simulation of
+``make check-scan-slice`` runs on the stitched netlist from before the clock tree, where the pair does not yet
+exist. The trace now takes clock
+inverters as inverters (commit 5538386), and on the netlists of clean-4 it finds 4,792 flops on the slice's four
+chains. The layouts of commit 1d39768 are those of clean-4, and ``make handoff`` on them passes (run handoff-2).
+The workload at ``INGRESS_FIFO_DEPTH`` = 4 misses the rate, as listed in signoff/pending.
+
+The own checks on this build::
+
+  info IR drop slice                0.25%          from the sign-off report build/signoff/ltr_slice/report.json
+  info IR drop top                  2.21%          from the sign-off report build/signoff/ltr_top/report.json
+  ok   IR drop of both levels       2.46%          limit 3%
+  flat func slow (extracted): setup 0.037 ns, hold 0.008 ns, 55873 registers
+  flat func fast (extracted): setup 0.279 ns, hold 0.003 ns, 55873 registers
+  flat shift slow (extracted): setup 0.399 ns, hold 0.008 ns, 55873 registers
+  flat shift fast (extracted): setup 0.741 ns, hold 0.003 ns, 55873 registers
+  ok   clock level offset slow      -21.5 ps       limit 55.6 ps
+  ok   clock level offset fast      -8.4 ps        limit 55.6 ps
