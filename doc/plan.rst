@@ -373,11 +373,11 @@ flavour.
    * - slice cells
      - 27,000
      - 17,106 at the first synthesis with depth 12 (15,365 at 4, 16,235 at 8); 16,301 in the signed-off netlist and
-       25,707 placed, hold buffers included (clean-2)
+       21,110 placed, 696 of them hold buffers (clean-4)
    * - top cells
      - 16,000 plus the ingress buffers
      - 43,446 at the first synthesis with the slices as black boxes, 44,063 with the final allocator, 17,626 of them
-       registers; 44,531 in the signed-off netlist and 66,901 placed, 8,887 of them hold buffers (clean-2)
+       registers; 44,531 in the signed-off netlist and 60,135 placed, 2,288 of them hold buffers (clean-4)
    * - slice core
      - 62 x 214 um
      - die 61.18 x 214.38 um, core 58.97 x 211.68 um
@@ -396,8 +396,8 @@ the sustained rate needs (section Top units). The specification's planned sizes 
 
 At the first synthesis the slice's standard cells took 2,634 um2, and the scan flops were expected to add 313.5 um2.
 At 54% of the core area outside the ten macros (7,022 um2), that gives a core of 58.97 x 211.68 um and a die of
-61.18 x 214.38 um, 13,116 um2. Routed, the standard cells take 3,901 um2, about 5,600 of them hold buffers, which
-is 68% of the area outside the macros. The top's die of 665.98 x 265.68 um, 176,938 um2, rests on the slice's die
+61.18 x 214.38 um, 13,116 um2. Routed, the standard cells take 3,506 um2, 696 of them hold buffers, which is 61.5% of
+the area outside the macros (clean-4). The top's die of 665.98 x 265.68 um, 176,938 um2, rests on the slice's die
 and on 8,275 um2 of top cells at synthesis plus 1,285 um2 of scan growth, which fill 39% of the central region.
 
 The project's scripts measure utilization, the outline ratio, the SLVT share, the summed IR drop of both levels,
@@ -633,7 +633,9 @@ The first grid had M8 straps every 21.6 um and a 45 um lattice of 14 by 5 bumps,
 from the east edge. The top's own IR check (``make check-ir-top``) read 4.37% on VDD at slice 7's supply pins and
 2.3% to 3.2% at the other slices, because each slice draws 62.7 mW in its own sign-off run, twice the memories'
 30 mW that the estimate above started from. Denser M8 straps and the fuller lattice bring the top to 1.92% on VDD and
-1.58% on VSS (run ir-2), which with the slice's 0.25% is 2.17% of the 3% limit.
+1.58% on VSS (run ir-2), which with the slice's 0.25% is 2.17% of the 3% limit. The sign-off command, which measures the top's
+drop since its limits stopped giving the top a memory power, reads 2.21% on VDD and 1.99% on VSS on that grid
+(top-power-1, and clean-4 after the new hold repair), so the two levels take 2.46% of the 3%.
 
 Hold margins
 ~~~~~~~~~~~~
@@ -689,11 +691,12 @@ the 99th percentile. The router's extraction gives about 12% more capacitance th
 slice's nets, resistance within 2%), so sign-off reads hold up to about 10 ps worse on the routed layout, and the
 last repair keeps that much. The margins of the previous flow (25 ps after the clock tree and 20 ps on global
 routes in the slice) were each larger than the difference at their point, and most of the 6,099 hold buffers of the
-slice went to scan links that met hold by 10 to 25 ps.
+slice, 5,141, went to scan links (run hold-1).
 
 Scan links need little margin once both ends share a clock branch. Each chain is stitched through the flops of one
-clock gate at a time, which left 33 of the slice's 4,350 flop-to-flop links and 100 of the top's 17,100 between
-different gates, against 2,470 and 13,730 before. The kit's delay cells (``HB1xp67`` to ``HB4xp67``) are offered to
+clock gate at a time, which left 32 of the slice's 4,348 flop-to-flop links and 97 of the top's 16,983 between
+different gates in clean-4, against 2,470 and 13,730 in clean-3. Those links now carry 42 hold buffers in the slice
+and 156 in the top, against 5,141 and 5,304. The kit's delay cells (``HB1xp67`` to ``HB4xp67``) are offered to
 hold repair alone. At FF an ``HB4xp67`` delays about 34 ps, as much as three ``BUFx2``, in 1.4 times the area of one.
 
 RTL freeze
