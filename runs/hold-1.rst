@@ -1,7 +1,7 @@
 hold-1: hold timing of the flow against sign-off
 ================================================
 
-The layouts of clean-3 (commit 4da1cd3) carried 6,099 hold buffers in the slice and 8,887 in the top, 53,700 of the
+The layouts of clean-3 (commit 4da1cd3) carried 6,099 hold buffers in the slice and 8,887 in the top, 57,679 of the
 block's 272,557 placed cells. The slice's flow kept 25 ps of hold margin after the clock tree and 20 ps on global
 routes, because an earlier run had read hold up to 10 ps worse at sign-off than in the flow behind the clock gates.
 This run measures that difference at each point where the flow repairs hold, on the same routed layouts, with
