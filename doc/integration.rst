@@ -2,8 +2,9 @@ Zilina-LTR integration
 ======================
 
 The router is delivered as two hardened levels. The slice ``ltr_slice`` is hardened once, and the top ``ltr_top``
-places it eight times as ``u_slice_0`` to ``u_slice_7``, in index order from west to east and unmirrored. The top's
-ports and their behaviour are defined in the interface specification, and this document adds what a chip
+places it eight times as ``u_slice_0`` to ``u_slice_7``, in index order from west to east and unmirrored. The slice
+has 21,110 placed cells and the top 60,135 of its own, so the router has 228,015 placed cells in all (clean-4). The
+top's ports and their behaviour are defined in the interface specification, and this document adds what a chip
 integrator needs to place, power and time the router. The slice's own ports are given as well, for readers of the
 slice's views.
 
@@ -54,8 +55,9 @@ takes each slice copy from the slice's model of the same corner, so the top's ro
 model, contains paths inside the slices only as the slice's model gives them. Flat timing across both levels is the
 project's own check (``make flat-timing``).
 
-The kit has one set of RC rules, so the three SPEF files of a level hold the same parasitics, apart from the
-rounding of a few coupling values. The kit also ships no layout of ``fakeram_256x64``, so the memories are empty
+The kit has one set of RC rules, so the three SPEF files of a level give every net the same total capacitance. They
+differ only in how the extraction numbered and split the nodes of a few nets, at most 24 of the top's 65,176 and 15
+of the slice's 21,996 (handoff-2). The kit also ships no layout of ``fakeram_256x64``, so the memories are empty
 cells in the GDS that DRC and LVS take as their LEF pins.
 
 The constraint files choose their mode from the environment variable ``SIGNOFF_MODE``. The delivered SDC of each
@@ -98,9 +100,40 @@ In func the two clocks are asynchronous. In shift both pins must carry the same 
 the ring-domain flops into the core domain through a lockup latch. The SDC clock names equal the port names. Setup
 uncertainty is 33 ps and hold uncertainty 8 ps, with 5% OCV derates on cells and nets and 10% on the memories.
 
-Each level's clock tree starts at its clock pin. The slice's clock reaches its registers 0.314 ns after the slice's
-pin and the top's 0.601 ns after the top's pin, on average, with 43.6 ps and 25.9 ps of skew (clean-2). The slices'
-registers are clocked 23.5 ps before the top's at SS and 3.7 ps before at FF (clean-3).
+Each level's clock tree starts at its clock pin. The sign-off runs of clean-4 give the mean clock arrival at each
+level's port registers, counted from that level's own pin, and the skew between those registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Mean arrival, SS
+     - TT
+     - FF
+     - Port-register skew, SS
+   * - slice
+     - ``core_clk``
+     - 299 ps
+     - 221 ps
+     - 177 ps
+     - 17.5 ps
+   * - top
+     - ``core_clk``
+     - 577 ps
+     - 434 ps
+     - 353 ps
+     - 12.5 ps
+   * - top
+     - ``ring_clk``
+     - 107 ps
+     - 78 ps
+     - 61 ps
+     - 1.5 ps
+
+Timed flat across both levels from the top's ``core_clk`` pin, the latest register is clocked 639.9 ps after the pin
+at SS and 399.2 ps at FF, and the skew over all registers is 70.2 ps and 64.0 ps. The slices' registers are clocked
+21.5 ps before the top's at SS and 8.4 ps before at FF, on average (clean-4, ``make check-targets``).
 
 Resets
 ------
@@ -182,7 +215,7 @@ on every port.
 The budgets count from the clock's mean arrival at the top's own registers, not from the clock pin. Each port delay
 names a register near that mean as its reference. The timing models, like any block model, count from the clock pin,
 so the chip's clock must reach the top's ``core_clk`` pin that much earlier than the registers of the network and
-the engines that face it. The reference register's clock arrives after the pin as below (handoff-1).
+the engines that face it. The reference register's clock arrives after the pin as below (handoff-2).
 
 .. list-table::
    :header-rows: 1
@@ -193,27 +226,28 @@ the engines that face it. The reference register's clock arrives after the pin a
      - ``ring_clk``, late
      - ``ring_clk``, early
    * - SS
-     - 627 ps
-     - 544 ps
-     - 111 ps
-     - 95 ps
+     - 600.1 ps
+     - 519.5 ps
+     - 82.1 ps
+     - 69.5 ps
    * - TT
-     - 469 ps
-     - 408 ps
-     - 84 ps
-     - 73 ps
+     - 449.2 ps
+     - 389.9 ps
+     - 62.7 ps
+     - 53.5 ps
    * - FF
-     - 380 ps
-     - 332 ps
-     - 69 ps
-     - 60 ps
+     - 363.1 ps
+     - 318.1 ps
+     - 51.6 ps
+     - 44.5 ps
 
-With that arrival taken out, the top's model gives the routed slack to within 1.3 ps at the worst port of each
-interface at every corner, and is nowhere optimistic by as much as 0.1 ps (handoff-1).
+With that arrival taken out, the top's model gives the routed slack to within 1.4 ps at the worst port of each
+interface at every corner, and is nowhere optimistic by as much as 0.1 ps (handoff-2).
 
-The hold checks of the ingress inputs rely on the driving cell of the constraints. Without it, ``ing4_task[104]``
-misses hold by 21.8 ps at SS (handoff-1), and with ``BUFx2_ASAP7_75t_L`` it meets hold by 13.7 ps (handoff-1). A
-sender that drives these ports faster than that cell must hold its data correspondingly longer.
+The hold checks of the ingress inputs rely on the driving cell of the constraints. Without it, ``ing5_task[82]``
+misses hold by 16.1 ps at SS (handoff-2). With ``BUFx2_ASAP7_75t_L`` the same port meets hold by 20.1 ps, the worst
+hold path of the top's sign-off at SS (clean-4). A sender that drives these ports faster than that cell must hold
+its data correspondingly longer.
 
 Pins
 ----
@@ -309,19 +343,22 @@ The static IR-drop limit of 3% of each net is shared between the levels, because
      - Run
    * - slice
      - 0.5%
-     - 0.25%
-     - clean-2, sign-off
+     - ``VDD`` 0.164%, ``VSS`` 0.248%
+     - clean-4, sign-off
    * - top
      - 2.5%
-     - ``VDD`` 1.92%, ``VSS`` 1.66%
-     - clean-3, ``make check-ir-top``
+     - ``VDD`` 2.207%, ``VSS`` 1.985%
+     - clean-4, sign-off
    * - both
      - 3%
-     - 2.17%
-     - clean-3, ``make check-targets``
+     - 2.46%
+     - clean-4, ``make check-targets``
 
-These drops are estimates. Each slice copy draws its own sign-off run's power of 62.7 mW (clean-2), in which each
-memory is taken at 3 mW with its typical view, and the top's own cells draw their power at a default input activity.
+These drops are estimates, because each memory is taken at 3 mW with its typical view. In clean-4 the slice's
+sign-off run draws 62.53 mW. The top's run draws 524.8 mW on the workload at TT, counting each slice copy at the
+slice's own figure, and finds the worst drop of ``VDD`` inside ``u_slice_5`` and that of ``VSS`` inside
+``u_slice_1``. The project's own ``make check-ir-top`` feeds each copy's current in at the slice's supply pins and
+gives the top's cells a default activity. It is kept as a cross-check only (run top-power-1).
 
 Layers
 ------
@@ -346,7 +383,7 @@ Layers
      - rails on M1 and M2, straps on M5 to M9, pins on M9
 
 M1 is used inside the cells, and M8 and M9 carry only the power mesh. The memories block M1 to M4 inside the slice.
-On the routed layouts the slice's signals reach up to M6 and the top's up to M7 (clean-2, ``make check-targets``).
+On the routed layouts the slice's signals reach up to M6 and the top's up to M7 (clean-4, ``make check-targets``).
 
 Memory list
 -----------
@@ -383,8 +420,10 @@ The design is full scan. ``scan_en`` selects the scan input of every scan flop a
 ``test_mode`` bypasses the two reset synchronizers. To shift, ``scan_en`` and ``test_mode`` are held at 1, both
 resets at 1, and both clock pins carry one 10 ns clock.
 
-Top chain k runs from ``scan_in[k]`` through a strip of the top's own flops, taken from west to east, and then
-through chains 0 to 3 of slice k in series to ``scan_out[k]``. The ring-domain flops head chain 5 and pass to the
+Top chain k runs from ``scan_in[k]`` through the k-th strip of the top's own flops from the west, and then through
+chains 0 to 3 of slice k in series to ``scan_out[k]``. In each strip and each slice chain the flops behind one clock
+gate are stitched as a group, because a scan link between two gates' branches of the clock tree needs hold buffers.
+A top strip never ends on a flop that also drives a slice pin. The ring-domain flops head chain 5 and pass to the
 core-clock flops through the lockup latch ``scan_lockup_5``. A chain with an odd number of inverting stages gives
 out the complement of the bits shifted in. The four flops of the two reset synchronizers are on no chain.
 
@@ -412,14 +451,16 @@ out the complement of the bits shifted in. The four flops of the two reset synch
      - no
      - 0
 
-These lengths are traced from the final netlists (handoff-1). Each top chain includes the 4,792 flops of its slice,
+These lengths are traced from the final netlists (handoff-2). Each top chain includes the 4,792 flops of its slice,
 and 55,958 of the 55,962 flops of the top and its slices are on a chain.
 
 Known limits
 ------------
 
-The design is not signed off. The slice passes its sign-off run, and the top's run ends open on two items that the
-sign-off command cannot judge (clean-3). Every open item stands in ``signoff/pending`` with its figure.
+Both levels give SIGNOFF PASS in clean-4, ``make signoff`` from a clean checkout of commit 1ec2049. The hand-off step
+of that run stopped at the scan chain trace, which has been fixed since, and run handoff-2 built the views of the
+same layouts. The first two rows below remain open and stand in ``signoff/pending`` with their figures, and the last
+two are margins that an integrator should know.
 
 .. list-table::
    :header-rows: 1
@@ -428,22 +469,19 @@ sign-off command cannot judge (clean-3). Every open item stands in ``signoff/pen
    * - Item
      - Figure
      - Run
-   * - top power and IR drop in sign-off
-     - The command stopped on the memories' power inside the slices, and the project's own check stands in (see
-       Power). The locked limits have since dropped the top's memory power, and no whole run has followed.
-     - clean-3
    * - sustained rate at ``INGRESS_FIFO_DEPTH`` = 4
      - 6,858 tasks per 1,000 cycles against 7,950, at a depth that the layouts do not use (they are built at 12)
-     - clean-3
+     - clean-4
    * - second draw of mutants at the top
-     - 27 of 30 caught
+     - 27 of 30 caught with ``--seed 2``, where the default draw catches 29 of 30 (clean-4)
      - mutants-seed2-2
    * - hold margin
-     - top hold +0.8 ps on a scan link, and flat timing across the levels setup +0.009 ns and hold +0.001 ns at SS
-     - clean-2, flat-5
+     - slice +0.0093 ns and top +0.0038 ns (on a scan link) at FF in sign-off, and +0.008 ns at SS and +0.003 ns
+       at FF in flat timing across the levels
+     - clean-4
    * - ingress hold without the driving cell
-     - ``ing4_task[104]`` misses by 21.8 ps at SS (see Port budgets)
-     - handoff-1
+     - ``ing5_task[82]`` misses by 16.1 ps at SS (see Port budgets)
+     - handoff-2
 
 Timing figures that involve a memory and all IR-drop figures are estimates, because the memory has a typical view
 only. The top's timing models leave out the path exceptions that name an end point, here the delay bounds and hold
@@ -580,6 +618,7 @@ Generated files go under ``build/``.
    * - ``power-sources``, ``check-power-sources``
      - copies the top's feed points from the power-grid step into the sign-off configuration, and checks the copy
    * - ``ci``, ``signoff``
-     - the landing checks, and every level from a clean build to GDS with the sign-off command and the own checks
+     - the landing checks, and every level from a clean build to GDS with the sign-off command, the own checks and
+       the hand-off views
 
 ``make synth-slice INGRESS_FIFO_DEPTH=4`` (or 12) builds the slice with that FIFO depth in a folder of its own.

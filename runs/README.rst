@@ -368,3 +368,14 @@ build folder of each run is under ``build/`` and is not committed, so the commit
      - 0
      - slice and top SIGNOFF PASS; 21,110 and 60,135 placed cells; hand-off step failed on the chain list
      - `make signoff <make-signoff.rst>`_, `hold repair <hold-2.rst>`_
+   * - handoff-2
+     - 1d39768
+     - both
+     - hand-off views of the layouts of clean-4 (``make handoff``)
+     -
+     -
+     -
+     -
+     -
+     - top Liberty within 1.4 ps of the routed top at 16 ports in each corner, chains as in handoff-1
+     - `hand-off views of clean-4's layouts <handoff-2.rst>`_
