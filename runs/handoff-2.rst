@@ -55,17 +55,16 @@ the two slacks are compared. Lines of the SS table from the log, in ps::
      - 51.6 and 44.5 ps
 
 The model is still at most 1.4 ps pessimistic and nowhere optimistic by as much as 0.1 ps. The ``core_clk``
-reference is clocked 14 to 27 ps earlier than on the layout of clean-3.
-The ``ring_clk`` offsets at SS are 82.1 and 69.5 ps, where clean-4 gives 107 ps as the mean arrival at the ring's port
-registers. Which register sign-off picks as the ring's reference was not looked into, and the ring's 4 ns budgets
+reference is clocked 14 to 27 ps earlier than on the layout of clean-3. The ``ring_clk`` offsets at SS are 82.1 and
+69.5 ps, where clean-4 gives 107 ps as the mean arrival at the ring's port registers. Which register sign-off picks as the ring's reference was not looked into, and the ring's 4 ns budgets
 leave room for either figure. The reference arrival table of the integration notes, section Port budgets, now
 gives these offsets.
 
 Ingress hold
 ------------
 
-The views are written without the input driving cell, and without it the ingress inputs still miss hold, by less
-than before.
+The views are written without the input driving cell, and without it the ingress inputs still miss hold. The miss
+is smaller than in handoff-1 at SS and TT and 0.4 ps larger at FF.
 
 .. list-table::
    :header-rows: 1
@@ -119,6 +118,6 @@ Not checked
 
 As in handoff-1, the sign-off command did not read the delivered views: the LEF abstracts, the SDC of each mode and
 the netlists with supply pins were not run through its macro, timing or LVS checks, and DRC and LVS were not run on
-the delivered GDS files, which have the sizes of clean-4's but were not compared further. The slice's Liberty was not timed against the slice's own layout. Flat timing was not
-rerun, and its figures are clean-4's. The release run on commit 1d39768 had not finished when this record was
+the delivered GDS files, which have the sizes of clean-4's but were not compared further. The slice's Liberty was not
+timed against the slice's own layout. Flat timing was not rerun, and its figures are clean-4's. The release run on commit 1d39768 had not finished when this record was
 written, and none of its figures is used here.
