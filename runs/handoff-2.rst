@@ -56,9 +56,9 @@ the two slacks are compared. Lines of the SS table from the log, in ps::
 
 The model is still at most 1.4 ps pessimistic and nowhere optimistic by as much as 0.1 ps. The ``core_clk``
 reference is clocked 14 to 27 ps earlier than on the layout of clean-3. The ``ring_clk`` offsets at SS are 82.1 and
-69.5 ps, where clean-4 gives 107 ps as the mean arrival at the ring's port registers. Which register sign-off picks as the ring's reference was not looked into, and the ring's 4 ns budgets
-leave room for either figure. The reference arrival table of the integration notes, section Port budgets, now
-gives these offsets.
+69.5 ps, where clean-4 gives 107 ps as the mean arrival at the ring's port registers. Which register sign-off picks
+as the ring's reference was not looked into, and the ring's 4 ns budgets leave room for either figure. The reference
+arrival table of the integration notes, section Port budgets, now gives these offsets.
 
 Ingress hold
 ------------
