@@ -49,7 +49,7 @@ listed in [runs/](runs/README.rst).
 
 ## Status
 
-Both levels are signed off. `make signoff` from a clean checkout of commit 1ec2049 (clean-4,
+Both levels pass the sign-off command with SIGNOFF PASS. `make signoff` from a clean checkout of commit 1ec2049 (clean-4,
 [runs/make-signoff.rst](runs/make-signoff.rst)), with signoff 1.6d, gave SIGNOFF PASS for the slice (28 checks)
 and for the top (29 checks), in 1 h 56 min. Its hand-off step failed on the scan chain list, whose trace did not
 know a clock inverter of the routed slice (fixed in commit 5538386, layouts unchanged), and the workload at
@@ -70,8 +70,7 @@ Closed:
   under the sign-off command, with over 90% line and branch coverage and the mutants check passing at both levels
 - the two Murphi models of the directory (`make model`), each seen to fail on a broken copy
 - both levels synthesized at full size with 80 `fakeram_256x64` in all and no `fakeram_256x128`
-- both levels laid out to GDS from a clean checkout by `make signoff`, and signed off: SIGNOFF PASS at the slice and
-  at the top, the top's power and static IR drop now judged by the sign-off command (clean-4)
+- both levels laid out to GDS from a clean checkout by `make signoff`, with SIGNOFF PASS at the slice and at the top, the top's power and static IR drop now judged by the sign-off command (clean-4)
 - hold repair fixed at its cause: the flow's hold timing correlated with sign-off's (runs hold-1 and hold-2), margins
   taken from that measurement, scan chains stitched one clock domain at a time and the kit's delay cells used, which
   took the hold buffers from 57,679 to 7,856 and the block from 272,557 to 228,015 placed cells
