@@ -379,3 +379,14 @@ build folder of each run is under ``build/`` and is not committed, so the commit
      -
      - top Liberty within 1.4 ps of the routed top at 16 ports in each corner, chains as in handoff-1
      - `hand-off views of clean-4's layouts <handoff-2.rst>`_
+   * - clean-5
+     - 1d39768
+     - both
+     - make signoff from a clean checkout, with --release, signoff 1.6d
+     - +0.003 (slice), +0.051 (top)
+     - 0
+     - +0.009 (slice), +0.004 (top)
+     - 0
+     - 0
+     - slice and top SIGNOFF PASS under the release bars, figures as clean-4; release 1.0
+     - `make signoff <make-signoff.rst>`_

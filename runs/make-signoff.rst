@@ -182,3 +182,32 @@ The own checks on this build::
   flat shift fast (extracted): setup 0.741 ns, hold 0.003 ns, 55873 registers
   ok   clock level offset slow      -21.5 ps       limit 55.6 ps
   ok   clock level offset fast      -8.4 ps        limit 55.6 ps
+
+clean-5 (commit 1d39768), the release run
+-----------------------------------------
+
+Commit 1d39768 carries the layouts of clean-4 with the chain trace fixed and clean-4's figures in
+``runs/signoff.csv``. ``make signoff SIGNOFF_ARGS=--release`` was run from a fresh clone of it, with ``build/`` a link
+to an empty folder and signoff 1.6d, in 2 h 6 min. The release bars leave nothing open, and the record check
+compares every recorded figure with ``runs/signoff.csv``. The steps::
+
+  PASS layout-slice (136 s)
+  PASS signoff-slice (322 s)
+  PASS layout-top (261 s)
+  PASS power-sources (1 s)
+  PASS signoff-top (6529 s)
+  PASS handoff (66 s)
+  PASS worst-paths, shape, floorplan-slice, scan-slice, scan-top, xprop, targets
+  FAIL workload-depths (116 s)
+  13 passed, 1 failed
+
+The sign-off verdicts under the release bars::
+
+  PASS  record       35 of 35 items passed, 0 s
+  SIGNOFF PASS ltr_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  record       37 of 37 items passed, 0 s
+  SIGNOFF PASS ltr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every recorded figure equals clean-4's, and the own checks read as in clean-4 (flat timing func setup 0.037 ns and
+hold 0.008 ns at SS, IR drop of both levels 2.46%). The one failing step is the workload at
+``INGRESS_FIFO_DEPTH`` = 4, listed in signoff/pending. Commit 1d39768 is tagged ``v1.0``.

@@ -16,7 +16,8 @@ The picture is the routed top of commit 1ec2049, the layout that the clean run c
 
 ## Targets and results
 
-Every figure comes from the clean run clean-4 of commit 1ec2049 unless its row names another run. The runs are
+Every figure comes from the clean run clean-4 of commit 1ec2049 unless its row names another run. The release run
+clean-5 of commit 1d39768 gave the same figures. The runs are
 listed in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run, commit |
@@ -45,7 +46,7 @@ listed in [runs/](runs/README.rst).
 | slice cells | estimate 27,000 | 16,301 synthesized, 21,110 placed, 696 of them hold buffers | clean-4, 1ec2049 |
 | top cells | estimate 16,000 | 44,531 synthesized, 60,135 placed, 2,288 of them hold buffers | clean-4, 1ec2049 |
 | placed cells, all levels | about 232,000 | 60,135 + 8 x 21,110 = 228,015, 3.4% of them hold buffers | clean-4, 1ec2049 |
-| sign-off verdict | SIGNOFF PASS | slice SIGNOFF PASS; top SIGNOFF PASS | clean-4, 1ec2049 |
+| sign-off verdict | SIGNOFF PASS | slice SIGNOFF PASS; top SIGNOFF PASS; both again under the release bars | clean-4, 1ec2049; clean-5, 1d39768 |
 
 ## Status
 
@@ -57,10 +58,11 @@ know a clock inverter of the routed slice (fixed in commit 5538386, layouts unch
 row says otherwise. Commit 1d39768 holds the same layouts, byte for byte in their netlists, with the trace fixed and
 clean-4's figures in `runs/signoff.csv`.
 
-The release candidate is commit 1d39768. `make signoff SIGNOFF_ARGS=--release` from a clean checkout of it
-(clean-5) applies the sign-off command's release bars at both levels, and its result will be given in
-[runs/make-signoff.rst](runs/make-signoff.rst) when it ends. Every own check but the listed workload at depth 4
-passed on these layouts.
+Release 1.0 is commit 1d39768 (tag `v1.0`). It holds the layouts of clean-4 with the chain trace fixed, and
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout of it (clean-5, 2 h 6 min) gave SIGNOFF PASS at both
+levels under the sign-off command's release bars, with every recorded figure equal to clean-4's. Of its 14 steps,
+13 passed. The one failure is the listed workload at `INGRESS_FIFO_DEPTH` = 4, so not every own script passes, and
+the release carries that miss as an open item.
 
 The RTL is frozen at commit efe3d81. One change followed, with the crossing report that asked for it (the reset
 synchronizer's test-mode bypass, commit 7535617; see the specification, section RTL freeze).
@@ -85,7 +87,7 @@ Closed:
 Open, each listed with its figure in [signoff/pending](signoff/pending):
 - the sustained workload at `INGRESS_FIFO_DEPTH` = 4: 6,858 tasks per 1,000 cycles (7,002 slots) against 7,950, a
   miss at an accepted depth that the design does not use (it uses 12); `make signoff` reports it as its one failing
-  step besides the chain list of clean-4
+  step (clean-5)
 - a second draw of mutants (`--seed 2`) at the top catches 27 of 30; the three survivors change nothing that the
   interface specification lets a test see
 
