@@ -1,6 +1,9 @@
 include = "signoff/ltr_top.limits.toml"
 design = "design.json"
-patience = 2
+# Every tool's time-out is multiplied by this; at 2 the audits' was 120 minutes. The top's two constraint audits took 5,696 to
+# about 7,200 s in the record runs of release 1.0, and in the record run of release 1.1 were
+# stopped at the 7,200 s of patience 2 with about 93% of the top's ports audited.
+patience = 3
 
 [files]
 synth = "build/synth/top/synth.v"
