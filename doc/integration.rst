@@ -388,21 +388,22 @@ The static IR-drop limit of 3% of each net is shared between the levels, because
      - Run
    * - slice
      - 0.5%
-     - ``VDD`` 0.164%, ``VSS`` 0.248%
-     - clean-4, sign-off
+     - ``VDD`` 0.164%, ``VSS`` 0.247%
+     - clean-7, sign-off
    * - top
      - 2.5%
-     - ``VDD`` 2.207%, ``VSS`` 1.985%
-     - clean-4, sign-off
+     - ``VDD`` 2.21%, ``VSS`` 1.97%
+     - clean-7, sign-off
    * - both
      - 3%
      - 2.46%
-     - clean-4, ``make check-targets``
+     - clean-7, ``make check-targets``
 
-These drops are estimates, because each memory is taken at 3 mW with its typical view. In clean-4 the slice's
-sign-off run draws 62.53 mW. The top's run draws 524.8 mW on the workload at TT, counting each slice copy at the
-slice's own figure, and finds the worst drop of ``VDD`` inside ``u_slice_5`` and that of ``VSS`` inside
-``u_slice_1``. The project's own ``make check-ir-top`` feeds each copy's current in at the slice's supply pins and
+These drops are estimates, because each memory is taken at 3 mW with its typical view, and the decap cells have no
+Liberty view and are left out. In clean-7 the slice's sign-off run draws 62.57 mW. The top's run draws 525.88 mW on
+the workload at TT (500.57 mW of it in the eight slice copies, 25.3 mW in the top's own cells), counting each slice
+copy at the slice's own figure. Release 1.0 (clean-4) read 0.164% / 0.248% at the slice, 2.207% / 1.985% at the top
+and 524.8 mW. The project's own ``make check-ir-top`` feeds each copy's current in at the slice's supply pins and
 gives the top's cells a default activity. It is kept as a cross-check only (run top-power-1).
 
 Layers

@@ -479,13 +479,13 @@ build folder of each run is under ``build/`` and is not committed, so the commit
      - slice SIGNOFF PASS; the top's feed points had moved with the smaller slice
      - `make signoff <make-signoff.rst>`_
    * - clean-7
-     - 34f0cb8
+     - 34f0cb8; top sign-off again at 6eb1bce and its audits at efa0661, same build
      - both
-     - make signoff from a clean checkout, with --record, signoff 1.6d; the top's sign-off still running
+     - make signoff from a clean checkout, with --record, signoff 1.6d; the top's sign-off run again after the session stop, its four audit checks with patience 3
      - +0.044 (slice), +0.043 (top)
      - 0
      - +0.009 (slice), +0.012 (top)
      - 0
      - 0
-     - slice SIGNOFF PASS; top 21 checks passed, none failed so far; 20,643 and 62,286 placed cells
+     - slice SIGNOFF PASS; top 25 checks passed, 4 audit checks stopped at the time-out and run again; 20,643 and 62,286 placed cells; top 525.88 mW, IR 2.21% / 1.97%
      - `make signoff <make-signoff.rst>`_

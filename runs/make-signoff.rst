@@ -229,25 +229,60 @@ clean-7 (commit 34f0cb8), the record run for release 1.1
 --------------------------------------------------------
 
 ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit 34f0cb8, with ``build/`` a link to an empty
-folder and signoff 1.6d. Its layouts equal clean-6's byte for byte. The steps, as far as the run had come when this
-record was written::
+folder and signoff 1.6d. Its layouts equal clean-6's byte for byte. The steps until the session that ran it ended::
 
   PASS layout-slice (258 s)
   PASS signoff-slice (656 s)
   PASS layout-top (484 s)
   PASS power-sources (1 s)
-  signoff-top still running after 2 h 20 min, 21 checks passed and none failed
+  signoff-top stopped with the session after 2 h 30 min, 21 checks passed and none failed
 
-The slice's verdict, and the top's slack per mode and corner from the run's timing reports, in ns::
+The slice's verdict::
 
   SIGNOFF PASS ltr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top's sign-off was then run again in the same checkout and build, fast-forwarded to commit 6eb1bce, whose
+changes from 34f0cb8 are documents and the Liberty input-hold check only (no design, constraint, flow or sign-off
+configuration file), with ``--record``, as ``make signoff`` runs it. It took 12,150 s and ended::
+
+  PASS  power        4 of 4 items passed, 3296 s
+  ERROR sdc          0 of 1 items passed, 10488 s
+  ERROR exceptions   0 of 1 items passed, 10488 s
+  ERROR constrained  0 of 1 items passed, 10488 s
+  ERROR clocks       0 of 1 items passed, 10488 s
+          error run: openroad had not finished after 120 minutes (patience = 3 triples every time-out)
+  PASS  ir           2 of 2 items passed, 10956 s
+  PASS  routing      6 of 6 items passed, 12124 s
+  SIGNOFF FAIL ltr_top (not signed off): 25 passed; failed: clocks, sdc, constrained, exceptions; not applicable:
+  frozen, antenna, rebuilt, faults, record
+
+The four failed checks rest on the two constraint audits at SS (func and shift), which the time-out of patience 2
+(120 minutes) stopped with about 4,400 of the top's 4,742 ports audited after the exceptions were lifted. Release
+1.0's record runs had taken 5,696 s (clean-3) to about 7,200 s (clean-2) for the same audit. Commit efa0661 sets
+patience 3 at the top, and the four checks were run again with ``--only sdc,exceptions,constrained,clocks --record``
+in the same checkout, fast-forwarded to efa0661, with their own output folder::
+
+  (still running when this record was written)
+
+The run wrote the top's figures into ``runs/signoff.csv``, the audit's figures from the second. The top's slack per
+mode and corner, in ns::
+
   top  func   setup +0.0425 (SS) +0.1877 (TT) +0.2613 (FF)   hold +0.0343 (SS) +0.0224 (TT) +0.0117 (FF)
   top  shift  setup +0.3511 (SS) +0.5924 (TT) +0.7090 (FF)   hold +0.0343 (SS) +0.0224 (TT) +0.0117 (FF)
 
-The top's two constraint audits at SS had each run for over 100 minutes, where the whole top sign-off of clean-4 took
-1 h 49 min. The run's later steps had not started. On clean-6's identical layouts, input hold without drivers (all six
-sessions), the hand-off views with both levels' model comparison and the clock insertion table, the Liberty input
-hold check, flat timing, port latency, the slice and top targets checks and the routed shift of the whole top were
-run by hand and passed. The worst-path tables, the stitched and routed scan checks of ``make signoff``, the
-four-state reset check, the levels check and the workload depths were not run on these layouts (the workload
-depths were run on the RTL in run slice-ports-1, where depth 4 misses as listed).
+Other figures of the top's report: 62,286 placed cells, 44,531 synthesized, power 525.88 mW on the workload at TT
+(500.57 mW in the eight slice copies, 4.50 mW in the top's clock network), IR drop 2.21% (VDD; VSS 1.97%), line coverage 98.2%,
+branch coverage 97.8%, mutants 96.7% caught in the first draw, router and DRC violations 0.
+
+The project's own steps of ``make signoff`` were run by hand in the same checkout and build, beside and after the
+top's sign-off, each with the make target that ``make signoff`` runs::
+
+  PASS check-input-hold, handoff, check-liberty-input-hold, check-shape, check-floorplan-slice,
+       check-scan-slice, check-scan-top, check-scan-routed (1,469 s), check-xprop, worst-paths, check-targets
+  FAIL bench-depth (the workload at INGRESS_FIFO_DEPTH = 4, listed in signoff/pending)
+
+The targets check read flat func setup +0.034 ns and hold +0.035 ns at SS, hold +0.011 ns at FF, flat shift setup
++0.333 ns, the lockup link out of the latch +5.175 ns setup and +4.649 ns hold at SS, the IR drop of both levels
+2.46% (limit 3%) and the clock offset between the levels -32.7 ps (SS) and -2.3 ps (FF). ``make check-ir-top``, the
+project's own cross-check: VDD 1.91%, VSS 2.09%. ``make signoff`` itself now runs those own checks beside the top's
+sign-off (commit 57822c2); that order was not yet run as a whole.

@@ -20,18 +20,18 @@ ltr_slice,bench_updates_per_kcycle,72
 ltr_slice,bench_workload_end_ns,4945
 ltr_slice,bench_workload_hit_percent,44
 ltr_slice,bench_workload_start_ns,1609
-ltr_slice,cell_area_um2,3505.7
-ltr_slice,core_area_um2,4789.47
-ltr_slice,die_area_um2,13116.2
+ltr_slice,cell_area_um2,3475.49
+ltr_slice,core_area_um2,4778.04
+ltr_slice,die_area_um2,13104.6
 ltr_slice,excepted_endpoints,0
 ltr_slice,exceptions,1
-ltr_slice,hold_slack_ns,0.009291
+ltr_slice,hold_slack_ns,0.009115
 ltr_slice,period_ns,1.111
-ltr_slice,power_mw,62.5327
-ltr_slice,setup_slack_ns,0.00314
-ltr_slice,synth_cells,16301
+ltr_slice,power_mw,62.5712
+ltr_slice,setup_slack_ns,0.044153
+ltr_slice,synth_cells,16229
 ltr_slice,timed_endpoints,21638
-ltr_slice,wire_length_um,289190
+ltr_slice,wire_length_um,263277
 ltr_top,bench_capacity_hits,8192
 ltr_top,bench_capacity_hits_after_remove,6144
 ltr_top,bench_capacity_hits_after_replace,8192
@@ -53,17 +53,13 @@ ltr_top,bench_updates_per_kcycle,72
 ltr_top,bench_workload_end_ns,4945
 ltr_top,bench_workload_hit_percent,44
 ltr_top,bench_workload_start_ns,1609
-ltr_top,cell_area_um2,11113
-ltr_top,core_area_um2,167103
-ltr_top,die_area_um2,176938
-ltr_top,excepted_endpoints,6150
-ltr_top,exceptions,8
-ltr_top,hold_slack_ns,0.00382
-ltr_top,max_delays_ns,1.111
+ltr_top,cell_area_um2,11285.9
+ltr_top,core_area_um2,167089
+ltr_top,die_area_um2,176924
+ltr_top,hold_slack_ns,0.011673
 ltr_top,period_ns,1.111
-ltr_top,power_mw,524.783
-ltr_top,setup_slack_ns,0.050585
+ltr_top,power_mw,525.877
+ltr_top,setup_slack_ns,0.042461
 ltr_top,sustained_slots_per_kcycle,7999
 ltr_top,synth_cells,44531
-ltr_top,timed_endpoints,81340
-ltr_top,wire_length_um,1.04836e+06
+ltr_top,wire_length_um,1.05743e+06

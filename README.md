@@ -17,7 +17,8 @@ The picture is the routed top of commit 34f0cb8, the layout that the record run 
 ## Targets and results
 
 Every figure comes from the record run clean-7 of commit 34f0cb8 (`make signoff SIGNOFF_ARGS=--record` from a clean
-checkout, signoff 1.6d) unless its row names another run. The runs are listed in [runs/](runs/README.rst).
+checkout, signoff 1.6d; the top's sign-off and the project's own checks run again in the same checkout and build on
+the same layouts, see Status) unless its row names another run. The runs are listed in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -30,8 +31,8 @@ checkout, signoff 1.6d) unless its row names another run. The runs are listed in
 | idle latency, ingress pin to dispatch pin | at most 13 cycles | 10 cycles | clean-7, 34f0cb8 |
 | sustained slots per 1,000 cycles | at least 7,950 | 7,855 tasks + 2 x 72 updates = 7,999 | clean-7, 34f0cb8 |
 | updates per 1,000 cycles in the workload | at least 64 | 72 | clean-7, 34f0cb8 |
-| power on the workload, TT | none given | slice 62.57 mW; top not in yet mW with the eight slices | clean-7, 34f0cb8 |
-| static IR drop | 0.5% slice + 2.5% top, 3% in all | slice 0.25%; top VDD 2.21%, VSS not in yet; sum not in yet | clean-7, 34f0cb8 |
+| power on the workload, TT | none given | slice 62.57 mW; top 525.88 mW with the eight slices (8 x 62.57 mW) and 25.3 mW in its own cells | clean-7, 34f0cb8 |
+| static IR drop | 0.5% slice + 2.5% top, 3% in all | slice 0.25%; top VDD 2.21%, VSS 1.97%; sum 2.46% | clean-7, 34f0cb8 |
 | die area | slice at most 13,120 um2, top at most 177,000 um2 | slice 61.13 x 214.38 um = 13,105 um2; top 665.93 x 265.68 um = 176,923 um2 | clean-7, 34f0cb8 |
 | withdrawn shape `fakeram_256x128` | none | none in any netlist | clean-7, `make check-shape` |
 | macros | 80 `fakeram_256x64` | 10 per slice, 80 | clean-7, 34f0cb8 |
@@ -41,12 +42,12 @@ checkout, signoff 1.6d) unless its row names another run. The runs are listed in
 | layers | slice M1-M6, top M1-M7, M8-M9 power | slice signals up to M6, top up to M7 | clean-7, `make check-targets` |
 | SLVT share of cells | at most 32% | slice 15.8%, top 9.4% | clean-7, `make check-targets` |
 | decap cells | none given | slice 1,177 cells, 168 um2, 2.5 pF; top 9,433 cells, 1,619 um2, 25 pF | clean-7, 34f0cb8 |
-| coverage at the top | at least 90% | passed (figures in clean-7's report) | clean-7, 34f0cb8 |
-| mutants caught | at least 85% | slice 96.7%, top passed (first draw) | clean-7, 34f0cb8 |
+| coverage at the top | at least 90% | lines 98.2%, branches 97.8% | clean-7, 34f0cb8 |
+| mutants caught | at least 85% | slice 96.7%, top 96.7% (first draw) | clean-7, 34f0cb8 |
 | slice cells | estimate 27,000 | 16,229 synthesized, 20,643 placed | clean-7, 34f0cb8 |
 | top cells | estimate 16,000 | 44,539 synthesized, 62,286 placed | clean-7, 34f0cb8 |
 | placed cells, all levels | about 232,000 | 62,286 + 8 x 20,643 = 227,430 | clean-7, 34f0cb8 |
-| sign-off verdict | SIGNOFF PASS | slice SIGNOFF PASS; top no verdict yet; 21 of its checks passed, the rest were still running (slice SIGNOFF PASS) | clean-7, 34f0cb8 |
+| sign-off verdict | SIGNOFF PASS | slice SIGNOFF PASS; top SIGNOFF FAIL in the rerun, on the four constraint-audit checks that the time-out stopped, 25 others passed; the four being run again with patience 3 | clean-7, 34f0cb8 |
 
 ## Release 1.1 against release 1.0
 
@@ -58,7 +59,7 @@ command's slack check alone on release 1.0's layouts, rebuilt from a clean check
 |---|---|---|
 | slice setup, func SS / TT / FF | +3.1 / +72.1 / +103.7 | +44.2 / +120.4 / +148.7 |
 | slice hold, func SS / TT / FF | +33.2 / +19.9 / +9.3 | +34.1 / +20.7 / +9.1 |
-| slice setup, shift SS | +2,670 | +2,711 |
+| slice setup, shift SS / TT / FF | +2,670.1 / +2,739.1 / +2,770.7 | +2,711.2 / +2,787.4 / +2,815.7 |
 | slice hold, shift SS / TT / FF | +33.2 / +19.9 / +9.3 | +34.1 / +20.7 / +9.1 |
 | top setup, func SS / TT / FF | +50.6 / +202.2 / +269.1 | +42.5 / +187.7 / +261.3 |
 | top hold, func SS / TT / FF | +20.1 / +14.1 / +3.8 | +34.3 / +22.4 / +11.7 |
@@ -72,8 +73,8 @@ command's slack check alone on release 1.0's layouts, rebuilt from a clean check
 | top `core_clk` insertion in its Liberty, SS, min to max | 506.5 to 595.6 | 418.5 to 525.9 |
 | placed cells, slice / top / all | 21,110 / 60,135 / 229,015 | 20,643 / 62,286 / 227,430 |
 | decap cells, slice / top | none | 1,177 / 9,433 |
-| power on the workload, TT, slice / top | 62.53 / 524.8 mW | 62.57 / not in yet mW |
-| IR drop, slice / top VDD / top VSS | 0.25% / 2.21% / 1.99% | 0.25% / 2.21% / not in yet |
+| power on the workload, TT, slice / top | 62.53 / 524.8 mW | 62.57 / 525.88 mW |
+| IR drop, slice / top VDD / top VSS | 0.25% / 2.21% / 1.99% | 0.25% / 2.21% / 1.97% |
 
 ## Status
 
@@ -81,16 +82,17 @@ Release 1.0 is commit 1d39768: `make signoff SIGNOFF_ARGS=--release` from a clea
 SIGNOFF PASS at both levels under the release bars. Release 1.1 is not made yet.
 
 The record run for release 1.1, clean-7, is `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
-34f0cb8 (build/ a link to an empty folder, signoff 1.6d). When this README was written it had given SIGNOFF PASS for
-the slice (28 checks) and had passed the top's layout, feed-point check and 21 checks of the top's sign-off (lock,
-size, structure, design, bench, coverage, crossings, equiv, rtl, gatesim, placement, mutants, lvs, grid, macros,
-power, parasitics, electrical, slack, corners and drc), while its clocks, constraint audits, IR drop,
-routing, levels, goals and record were still running, so the top has no verdict of this run yet. The top's slack
-figures above are read from that run's timing reports, and its power and IR-drop figures are not in yet. Its
-layouts equal those of the stopped run clean-6 of commit e013a76 byte for byte, on which the project's own checks
-were run (input hold, Liberty input hold, flat timing, hand-off views, routed scan shift of the whole top). The
-release run of the commit that holds clean-7's figures is still to be made. CI (`.ci/run`, with an empty HOME)
-passed on commit 0bee862, 13 passed and 0 failed.
+34f0cb8 (build/ a link to an empty folder, signoff 1.6d). It gave SIGNOFF PASS for the slice (28 checks) and passed
+the top's layout and feed-point check before the session that ran it ended during the top's sign-off. The top's
+sign-off was run again with `--record` in the same checkout and build, on the same layouts, at commit 6eb1bce (whose
+changes from 34f0cb8 are documents and one own check): 25 checks passed, and its four constraint-audit checks (sdc,
+exceptions, constrained, clocks) stopped at the 120-minute time-out of patience 2. With patience 3 (commit efa0661)
+those four are being run again alone with `--record`, and had not ended when this README was written. The project's
+own steps of `make signoff` were run by hand on the same build and passed, but for the depth-4 workload, which is
+listed. runs/signoff.csv holds the figures of these runs, committed with this README, but for the audits' own
+figures. The release run, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of the commit that holds all of them, is not made
+yet, so release 1.1 is not made. CI (`.ci/run`, with an empty HOME) passed on commit 0bee862, 13 passed and 0
+failed.
 
 The RTL is frozen at commit efe3d81. Two changes followed, each with the report that asked for it: the reset
 synchronizer's test-mode bypass (commit 7535617) and the slice's port registers (commit 4f0b2f8, from the worst-path
@@ -101,7 +103,8 @@ Closed:
   under the sign-off command, with over 90% line and branch coverage and the mutants check passing at both levels
 - the two Murphi models of the directory (`make model`), each seen to fail on a broken copy
 - both levels synthesized at full size with 80 `fakeram_256x64` in all and no `fakeram_256x128`
-- both levels laid out to GDS from a clean checkout by `make signoff`, with SIGNOFF PASS at the slice; the top's sign-off of clean-7 was still running when this README was written
+- both levels laid out to GDS from a clean checkout by `make signoff`, with SIGNOFF PASS at the slice; the top's
+  rerun passed 25 checks, and its four constraint-audit checks are being run again with patience 3
 - the slice's inputs each drive one register or one gate (specification, section RTL freeze, run slice-ports-1)
 - `core_clk` enters the top on the south edge at the centre of the central region (run clock-entry-1)
 - every input of the top meets hold without a driving cell, checked in `make signoff`, and the top's Liberty asks
@@ -121,12 +124,13 @@ Open, each listed with its figure in [signoff/pending](signoff/pending):
   The planned depth of 8 gives 7,990 slots and has no goal
 - a second draw of mutants (`--seed 2`) at the top catches 27 of 30; the three survivors change nothing that the
   interface specification lets a test see
-- release 1.1: the top's verdict of the record run clean-7, and the release run of the commit that holds its figures
+- release 1.1: the release run (`make signoff SIGNOFF_ARGS=--release` from a clean checkout of the commit that holds
+  clean-7's figures)
 
 Weaknesses found and not mended:
-- the top's sign-off constraint audits at SS ran for over 100 minutes each in clean-7, where the whole top sign-off
-  of clean-4 took 1 h 49 min; the cause, possibly the shift constraints that now time both clocks together,
-  was not looked into
+- the top's two constraint audits at SS, single-threaded in the sign-off command, take over two hours each, longer
+  than release 1.0's (5,696 to about 7,200 s), and made the top's sign-off take 12,150 s in clean-7's rerun, where
+  they stopped at the time-out; the cause of the growth was not looked into
 - the slice's hold slack is 9.1 ps at FF, on the write data into a queue memory whose view is typical only, so the
   figure is an estimate; the slice's routed repair keeps 10 ps of hold margin, because 15 ps cost 60 ps of setup on
   the input pins' paths
@@ -186,6 +190,6 @@ check of the slice, and the sign-off command's early checks at both levels, and 
 | `make flat-timing`, `make check-targets`, `make port-latency` | flat timing across the levels with the lockup link, the targets that the sign-off command does not measure, and the clock latency at the top's port registers |
 | `make worst-paths` | the worst paths of each level from its sign-off reports |
 | `make check-ir-top` | the project's own analysis of the top's IR drop, a cross-check of the sign-off command's |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command, the hand-off views and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command, with the hand-off views and the project's own checks beside the top's sign-off |
 
 `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`. The integration notes list every target.
