@@ -90,9 +90,9 @@ exceptions, constrained, clocks) stopped at the 120-minute time-out of patience 
 those four are being run again alone with `--record`, and had not ended when this README was written. The project's
 own steps of `make signoff` were run by hand on the same build and passed, but for the depth-4 workload, which is
 listed. runs/signoff.csv holds the figures of these runs, committed with this README, but for the audits' own
-figures. The release run, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of the commit that holds all of them, is not made
-yet, so release 1.1 is not made. CI (`.ci/run`, with an empty HOME) passed on commit 0bee862, 13 passed and 0
-failed.
+figures. The release run, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of the commit that holds all
+of them, is not made yet, so release 1.1 is not made. CI (`.ci/run`, with an empty HOME) passed on commit 0bee862,
+13 passed and 0 failed.
 
 The RTL is frozen at commit efe3d81. Two changes followed, each with the report that asked for it: the reset
 synchronizer's test-mode bypass (commit 7535617) and the slice's port registers (commit 4f0b2f8, from the worst-path
