@@ -91,7 +91,7 @@ those four are being run again alone with `--record`, and had not ended when thi
 own steps of `make signoff` were run by hand on the same build and passed, but for the depth-4 workload, which is
 listed. runs/signoff.csv holds the figures of these runs, committed with this README, but for the audits' own
 figures. The release run, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of the commit that holds all
-of them, is not made yet, so release 1.1 is not made. CI (`.ci/run`, with an empty HOME) passed on commit 0bee862,
+of them, is not made yet, so release 1.1 is not made. CI (`.ci/run`, with an empty HOME) passed on commit efa0661,
 13 passed and 0 failed.
 
 The RTL is frozen at commit efe3d81. Two changes followed, each with the report that asked for it: the reset
