@@ -487,5 +487,5 @@ build folder of each run is under ``build/`` and is not committed, so the commit
      - +0.009 (slice), +0.012 (top)
      - 0
      - 0
-     - slice SIGNOFF PASS; top 25 checks passed, 4 audit checks stopped at the time-out and run again; 20,643 and 62,286 placed cells; top 525.88 mW, IR 2.21% / 1.97%
+     - slice SIGNOFF PASS; top: 25 checks passed in the rerun, the 4 audit checks in their own rerun with patience 3; 20,643 and 62,286 placed cells; top 525.88 mW, IR 2.21% / 1.97%
      - `make signoff <make-signoff.rst>`_

@@ -262,9 +262,20 @@ The four failed checks rest on the two constraint audits at SS (func and shift),
 patience 3 at the top, and the four checks were run again with ``--only sdc,exceptions,constrained,clocks --record``
 in the same checkout, fast-forwarded to efa0661, with their own output folder::
 
-  (still running when this record was written)
+  PASS  exceptions   3 of 3 items passed, 9367 s
+  PASS  clocks       16 of 16 items passed, 9368 s
+  PASS  constrained  19 of 19 items passed, 9369 s
+          note: timed by set_max_delay alone, with no port budget: core_rst_n, ring_rst_n
+  PASS  sdc          23 of 23 items passed, 9380 s
+  N/A   record       4 figures were written to runs/signoff.csv, not compared
+  figures: timed_endpoints=81340 exceptions=9 excepted_endpoints=5987 max_delays_ns=1.111
+  SIGNOFF PARTIAL ltr_top (not signed off): 4 passed; not applicable: record; not run: (the 25 other checks)
 
-The run wrote the top's figures into ``runs/signoff.csv``, the audit's figures from the second. The top's slack per
+The func audit took about 125 minutes and the shift audit about 113. Every check of the top's sign-off has now
+passed on clean-7's layouts, in two runs; no single run has given the top SIGNOFF PASS yet, which the release run is
+to give.
+
+The first rerun wrote the top's figures into ``runs/signoff.csv``, and the second the audits' figures. The top's slack per
 mode and corner, in ns::
 
   top  func   setup +0.0425 (SS) +0.1877 (TT) +0.2613 (FF)   hold +0.0343 (SS) +0.0224 (TT) +0.0117 (FF)

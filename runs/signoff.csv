@@ -56,10 +56,14 @@ ltr_top,bench_workload_start_ns,1609
 ltr_top,cell_area_um2,11285.9
 ltr_top,core_area_um2,167089
 ltr_top,die_area_um2,176924
+ltr_top,excepted_endpoints,5987
+ltr_top,exceptions,9
 ltr_top,hold_slack_ns,0.011673
+ltr_top,max_delays_ns,1.111
 ltr_top,period_ns,1.111
 ltr_top,power_mw,525.877
 ltr_top,setup_slack_ns,0.042461
 ltr_top,sustained_slots_per_kcycle,7999
 ltr_top,synth_cells,44531
+ltr_top,timed_endpoints,81340
 ltr_top,wire_length_um,1.05743e+06

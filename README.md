@@ -47,7 +47,7 @@ the same layouts, see Status) unless its row names another run. The runs are lis
 | slice cells | estimate 27,000 | 16,229 synthesized, 20,643 placed | clean-7, 34f0cb8 |
 | top cells | estimate 16,000 | 44,539 synthesized, 62,286 placed | clean-7, 34f0cb8 |
 | placed cells, all levels | about 232,000 | 62,286 + 8 x 20,643 = 227,430 | clean-7, 34f0cb8 |
-| sign-off verdict | SIGNOFF PASS | slice SIGNOFF PASS; top SIGNOFF FAIL in the rerun, on the four constraint-audit checks that the time-out stopped, 25 others passed; the four being run again with patience 3 | clean-7, 34f0cb8 |
+| sign-off verdict | SIGNOFF PASS | slice SIGNOFF PASS; top: SIGNOFF FAIL in its rerun only on the four constraint-audit checks that the time-out stopped (25 passed), and those four passed with patience 3 (SIGNOFF PARTIAL, 4 passed); no single top run gave SIGNOFF PASS yet | clean-7, 34f0cb8 |
 
 ## Release 1.1 against release 1.0
 
@@ -87,12 +87,14 @@ the top's layout and feed-point check before the session that ran it ended durin
 sign-off was run again with `--record` in the same checkout and build, on the same layouts, at commit 6eb1bce (whose
 changes from 34f0cb8 are documents and one own check): 25 checks passed, and its four constraint-audit checks (sdc,
 exceptions, constrained, clocks) stopped at the 120-minute time-out of patience 2. With patience 3 (commit efa0661)
-those four are being run again alone with `--record`, and had not ended when this README was written. The project's
-own steps of `make signoff` were run by hand on the same build and passed, but for the depth-4 workload, which is
-listed. runs/signoff.csv holds the figures of these runs, committed with this README, but for the audits' own
-figures. The release run, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of the commit that holds all
-of them, is not made yet, so release 1.1 is not made. CI (`.ci/run`, with an empty HOME) passed on commit efa0661,
-13 passed and 0 failed.
+those four were run again alone with `--record` (9,384 s; the audits took about 125 minutes in func and 113 in
+shift) and passed: exceptions 3 of 3, clocks 16 of 16, constrained 19 of 19 and sdc 23 of 23 items. So every check
+of the top's sign-off has passed on these layouts, in two runs; no single run has yet given the top SIGNOFF PASS.
+The project's own steps of `make signoff` were run by hand on the same build and passed, but for the depth-4
+workload, which is listed. runs/signoff.csv holds the figures of these runs, the audits' own included (81,340 timed
+endpoints, 9 exceptions, 5,987 excepted endpoints), committed with this README. The release run, `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of the commit that holds them, is not made yet, so release 1.1 is not
+made. CI (`.ci/run`, with an empty HOME) passed on commit efa0661, 13 passed and 0 failed.
 
 The RTL is frozen at commit efe3d81. Two changes followed, each with the report that asked for it: the reset
 synchronizer's test-mode bypass (commit 7535617) and the slice's port registers (commit 4f0b2f8, from the worst-path
@@ -103,8 +105,9 @@ Closed:
   under the sign-off command, with over 90% line and branch coverage and the mutants check passing at both levels
 - the two Murphi models of the directory (`make model`), each seen to fail on a broken copy
 - both levels synthesized at full size with 80 `fakeram_256x64` in all and no `fakeram_256x128`
-- both levels laid out to GDS from a clean checkout by `make signoff`, with SIGNOFF PASS at the slice; the top's
-  rerun passed 25 checks, and its four constraint-audit checks are being run again with patience 3
+- both levels laid out to GDS from a clean checkout by `make signoff`, with SIGNOFF PASS at the slice; every check
+  of the top's sign-off passed on clean-7's layouts, 25 in its rerun and the four constraint-audit checks in a rerun
+  of their own with patience 3
 - the slice's inputs each drive one register or one gate (specification, section RTL freeze, run slice-ports-1)
 - `core_clk` enters the top on the south edge at the centre of the central region (run clock-entry-1)
 - every input of the top meets hold without a driving cell, checked in `make signoff`, and the top's Liberty asks
