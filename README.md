@@ -131,11 +131,11 @@ Open, each listed with its figure in [signoff/pending](signoff/pending):
   clean-7's figures)
 
 Weaknesses found and not mended:
-- the top's two constraint audits at SS, single-threaded in the sign-off command, take over two hours each, longer
-  than release 1.0's (5,696 to about 7,200 s), and made the top's sign-off take 12,150 s in clean-7's rerun, where
-  they stopped at the time-out; the cause of the growth was not found: in a probe outside the project's scripts,
-  path searches from 60 of the top's 1,080 inputs and a timing update after a change at one input took under 40 ms
-  each on both releases' routed tops, at SS in func
+- the top's two constraint audits at SS, single-threaded in the sign-off command, take about two hours each (125 and
+  113 minutes in clean-7), longer than release 1.0's (5,696 to about 7,200 s), and made the top's sign-off take
+  12,150 s in clean-7's rerun, where they stopped at the time-out; the cause of the growth was not found: in a probe
+  outside the project's scripts, path searches from 60 of the top's 1,080 inputs and a timing update after a change
+  at one input took under 40 ms each on both releases' routed tops, at SS in func
 - the slice's hold slack is 9.1 ps at FF, on the write data into a queue memory whose view is typical only, so the
   figure is an estimate; the slice's routed repair keeps 10 ps of hold margin, because 15 ps cost 60 ps of setup on
   the input pins' paths
