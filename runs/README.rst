@@ -482,10 +482,21 @@ build folder of each run is under ``build/`` and is not committed, so the commit
      - 34f0cb8; top sign-off again at 6eb1bce and its audits at efa0661, same build
      - both
      - make signoff from a clean checkout, with --record, signoff 1.6d; the top's sign-off run again after the session stop, its four audit checks with patience 3
-     - +0.044 (slice), +0.043 (top)
+     - +0.044 (slice), +0.042 (top)
      - 0
      - +0.009 (slice), +0.012 (top)
      - 0
      - 0
      - slice SIGNOFF PASS; top: 25 checks passed in the rerun, the 4 audit checks in their own rerun with patience 3; 20,643 and 62,286 placed cells; top 525.88 mW, IR 2.21% / 1.97%
+     - `make signoff <make-signoff.rst>`_
+   * - clean-8
+     - 6e37371
+     - both
+     - make signoff from a clean checkout, with --release, signoff 1.6d
+     - +0.044 (slice), +0.042 (top)
+     - 0
+     - +0.009 (slice), +0.012 (top)
+     - 0
+     - 0
+     - slice and top SIGNOFF PASS under the release bars, figures as clean-7; release 1.1
      - `make signoff <make-signoff.rst>`_

@@ -297,3 +297,44 @@ The targets check read flat func setup +0.034 ns and hold +0.035 ns at SS, hold 
 2.46% (limit 3%) and the clock offset between the levels -32.7 ps (SS) and -2.3 ps (FF). ``make check-ir-top``, the
 project's own cross-check: VDD 1.91%, VSS 2.09%. ``make signoff`` itself now runs those own checks beside the top's
 sign-off (commit 57822c2); that order was not yet run as a whole.
+
+clean-8 (commit 6e37371), the release run for release 1.1
+---------------------------------------------------------
+
+Commit 6e37371 carries the layouts of clean-7, patience 3 at the top and clean-7's figures in ``runs/signoff.csv``.
+``make signoff SIGNOFF_ARGS=--release`` was run from a fresh clone of it, with ``build/`` a link to an empty folder
+and signoff 1.6d, in 3 h 45 min (13,529 s). ``make signoff`` ran the project's own checks beside the top's sign-off
+for the first time as a whole. The steps::
+
+  PASS layout-slice (263 s)
+  PASS signoff-slice (769 s)
+  PASS layout-top (807 s)
+  PASS power-sources (2 s)
+  PASS signoff-top (11614 s)
+  PASS input-hold (40 s)
+  PASS handoff (218 s)
+  PASS liberty-input-hold (9 s)
+  PASS shape (145 s)
+  PASS floorplan-slice, scan-slice, scan-top (8 s and 43 s), scan-routed (637 s), xprop
+  FAIL workload-depths (348 s)
+  PASS worst-paths, targets (73 s)
+  16 passed, 1 failed
+
+The sign-off verdicts under the release bars::
+
+  PASS  record       35 of 35 items passed, 0 s
+  SIGNOFF PASS ltr_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  exceptions   3 of 3 items passed, 10832 s
+  PASS  clocks       16 of 16 items passed, 10834 s
+  PASS  constrained  19 of 19 items passed, 10835 s
+  PASS  sdc          23 of 23 items passed, 10840 s
+  PASS  routing      6 of 6 items passed, 11602 s
+  PASS  record       37 of 37 items passed, 0 s
+  SIGNOFF PASS ltr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record check at each level found every figure equal to clean-7's in ``runs/signoff.csv`` (top setup +0.042461 ns,
+hold +0.011673 ns, 525.88 mW, 81,340 timed endpoints). The targets check read flat func setup +0.034 ns and hold
++0.035 ns at SS, hold +0.011 ns at FF, and the lockup link out of the latch +5.175 ns setup at SS, as in clean-7. The
+one failing step is the workload at ``INGRESS_FIFO_DEPTH`` = 4 (6,858 tasks and 72 updates per 1,000 cycles, 7,002
+slots), listed in signoff/pending; depth 8 gave 7,990 slots and depth 12, which the design builds, 7,999. Release
+1.1 is commit 6e37371.

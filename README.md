@@ -22,7 +22,7 @@ the same layouts, see Status) unless its row names another run. The runs are lis
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | slice +0.044 ns; top +0.043 ns | clean-7, 34f0cb8 |
+| core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | slice +0.044 ns; top +0.042 ns | clean-7, 34f0cb8 |
 | hold at FF, func and shift | slack >= 0 | slice +0.009 ns; top +0.012 ns | clean-7, 34f0cb8 |
 | flat timing across the levels | slack >= 0 | func: setup +0.034 ns and hold +0.035 ns (SS), hold +0.011 ns (FF); shift: setup +0.333 ns (SS), hold +0.011 ns (FF) | clean-7, `make check-targets` |
 | scan link through the lockup latch, shift | slack >= 0 | setup +5.175 ns, hold +4.649 ns (SS); hold +4.790 ns (FF) | clean-7, `make flat-timing` |
@@ -47,11 +47,12 @@ the same layouts, see Status) unless its row names another run. The runs are lis
 | slice cells | estimate 27,000 | 16,229 synthesized, 20,643 placed | clean-7, 34f0cb8 |
 | top cells | estimate 16,000 | 44,539 synthesized, 62,286 placed | clean-7, 34f0cb8 |
 | placed cells, all levels | about 232,000 | 62,286 + 8 x 20,643 = 227,430 | clean-7, 34f0cb8 |
-| sign-off verdict | SIGNOFF PASS | slice SIGNOFF PASS; top: SIGNOFF FAIL in its rerun only on the four constraint-audit checks that the time-out stopped (25 passed), and those four passed with patience 3 (SIGNOFF PARTIAL, 4 passed); no single top run gave SIGNOFF PASS yet | clean-7, 34f0cb8 |
+| sign-off verdict | SIGNOFF PASS | slice SIGNOFF PASS (29 checks) and top SIGNOFF PASS (30 checks) under the release bars, every recorded figure equal to clean-7's | clean-8, 6e37371 (release 1.1) |
 
 ## Release 1.1 against release 1.0
 
-Release 1.0 is commit 1d39768 (clean-4 and its release run clean-5). The 1.1 column is clean-7, commit 34f0cb8.
+Release 1.0 is commit 1d39768 (clean-4 and its release run clean-5). Release 1.1 is commit 6e37371 (the record run
+clean-7 of commit 34f0cb8 and the release run clean-8); the 1.1 column is clean-7's, which clean-8 gave again.
 Slack is the sign-off command's, in ps, per mode and corner. The 1.0 figures per corner come from the sign-off
 command's slack check alone on release 1.0's layouts, rebuilt from a clean checkout of 1d39768.
 
@@ -79,22 +80,15 @@ command's slack check alone on release 1.0's layouts, rebuilt from a clean check
 ## Status
 
 Release 1.0 is commit 1d39768: `make signoff SIGNOFF_ARGS=--release` from a clean checkout of it (clean-5) gave
-SIGNOFF PASS at both levels under the release bars. Release 1.1 is not made yet.
+SIGNOFF PASS at both levels under the release bars.
 
-The record run for release 1.1, clean-7, is `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
-34f0cb8 (build/ a link to an empty folder, signoff 1.6d). It gave SIGNOFF PASS for the slice (28 checks) and passed
-the top's layout and feed-point check before the session that ran it ended during the top's sign-off. The top's
-sign-off was run again with `--record` in the same checkout and build, on the same layouts, at commit 6eb1bce (whose
-changes from 34f0cb8 are documents and one own check): 25 checks passed, and its four constraint-audit checks (sdc,
-exceptions, constrained, clocks) stopped at the 120-minute time-out of patience 2. With patience 3 (commit efa0661)
-those four were run again alone with `--record` (9,384 s; the audits took about 125 minutes in func and 113 in
-shift) and passed: exceptions 3 of 3, clocks 16 of 16, constrained 19 of 19 and sdc 23 of 23 items. So every check
-of the top's sign-off has passed on these layouts, in two runs; no single run has yet given the top SIGNOFF PASS.
-The project's own steps of `make signoff` were run by hand on the same build and passed, but for the depth-4
-workload, which is listed. runs/signoff.csv holds the figures of these runs, the audits' own included (81,340 timed
-endpoints, 9 exceptions, 5,987 excepted endpoints), committed with this README. The release run, `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of the commit that holds them, is not made yet, so release 1.1 is not
-made. CI (`.ci/run`, with an empty HOME) passed on commit efa0661, 13 passed and 0 failed.
+Release 1.1 is commit 6e37371. `make signoff SIGNOFF_ARGS=--release` from a clean checkout of it (clean-8, build/
+a link to an empty folder, signoff 1.6d) gave SIGNOFF PASS at both levels under the release bars: the slice with 29
+checks, the top with 30, and the record check at each level (35 and 37 items) found every figure equal to
+runs/signoff.csv, which holds the figures of the record run clean-7 (commit 34f0cb8; its top sign-off and audits were
+run again in the same build, see [runs/make-signoff.rst](runs/make-signoff.rst)). The run took 3 h 45 min, of which
+the top's sign-off took 11,614 s; 16 of its 17 steps passed, and the one failing step is the listed depth-4
+workload. CI (`.ci/run`, with an empty HOME) passed on commit 6e37371, 13 passed and 0 failed in 1,010 s.
 
 The RTL is frozen at commit efe3d81. Two changes followed, each with the report that asked for it: the reset
 synchronizer's test-mode bypass (commit 7535617) and the slice's port registers (commit 4f0b2f8, from the worst-path
@@ -105,9 +99,8 @@ Closed:
   under the sign-off command, with over 90% line and branch coverage and the mutants check passing at both levels
 - the two Murphi models of the directory (`make model`), each seen to fail on a broken copy
 - both levels synthesized at full size with 80 `fakeram_256x64` in all and no `fakeram_256x128`
-- both levels laid out to GDS from a clean checkout by `make signoff`, with SIGNOFF PASS at the slice; every check
-  of the top's sign-off passed on clean-7's layouts, 25 in its rerun and the four constraint-audit checks in a rerun
-  of their own with patience 3
+- both levels laid out to GDS from a clean checkout by `make signoff`, with SIGNOFF PASS at both levels under the
+  release bars (clean-8, release 1.1)
 - the slice's inputs each drive one register or one gate (specification, section RTL freeze, run slice-ports-1)
 - `core_clk` enters the top on the south edge at the centre of the central region (run clock-entry-1)
 - every input of the top meets hold without a driving cell, checked in `make signoff`, and the top's Liberty asks
@@ -127,15 +120,14 @@ Open, each listed with its figure in [signoff/pending](signoff/pending):
   The planned depth of 8 gives 7,990 slots and has no goal
 - a second draw of mutants (`--seed 2`) at the top catches 27 of 30; the three survivors change nothing that the
   interface specification lets a test see
-- release 1.1: the release run (`make signoff SIGNOFF_ARGS=--release` from a clean checkout of the commit that holds
-  clean-7's figures)
 
 Weaknesses found and not mended:
 - the top's two constraint audits at SS, single-threaded in the sign-off command, take about two hours each (125 and
   113 minutes in clean-7), longer than release 1.0's (5,696 to about 7,200 s), and made the top's sign-off take
-  12,150 s in clean-7's rerun, where they stopped at the time-out; the cause of the growth was not found: in a probe
-  outside the project's scripts, path searches from 60 of the top's 1,080 inputs and a timing update after a change
-  at one input took under 40 ms each on both releases' routed tops, at SS in func
+  12,150 s in clean-7's rerun, where they stopped at the time-out of patience 2 (in clean-8, with patience 3, they
+  ended 10,840 s into its 11,614 s); the cause of the growth was not found: in a probe outside the project's
+  scripts, path searches from 60 of the top's 1,080 inputs and a timing update after a change at one input took
+  under 40 ms each on both releases' routed tops, at SS in func
 - the slice's hold slack is 9.1 ps at FF, on the write data into a queue memory whose view is typical only, so the
   figure is an estimate; the slice's routed repair keeps 10 ps of hold margin, because 15 ps cost 60 ps of setup on
   the input pins' paths
