@@ -39,6 +39,15 @@ if {[info exists ::env(LTR_SDC_NO_DRIVERS)]} {
 }
 set_load 10 [all_outputs]
 
+# Input hold counts from 0 after the reference register's clock. The layout flow's last repair sets
+# LTR_SDC_INPUT_HOLD_OFFSET (ps) to ask the input paths for more, because the top's Liberty gives an input's hold
+# from the clock's shortest insertion delay, which comes before the mean arrival that these budgets use: without it,
+# the first layouts of release 1.2 asked up to 9.7 ps beyond that insertion at SS (make check-liberty-input-hold).
+set input_min 0
+if {[info exists ::env(LTR_SDC_INPUT_HOLD_OFFSET)]} {
+    set input_min [expr {-$::env(LTR_SDC_INPUT_HOLD_OFFSET)}]
+}
+
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
@@ -47,7 +56,7 @@ set ring_outside [at_mean_arrival ring_clk]
 # In shift every port takes 4000 ps of the 10 ns clock.
 set budget [expr {$shift ? 4000 : 555}]
 set_input_delay {*}$core_outside -max $budget [get_ports {ing*_valid ing*_task*}]
-set_input_delay {*}$core_outside -min 0 [get_ports {ing*_valid ing*_task*}]
+set_input_delay {*}$core_outside -min $input_min [get_ports {ing*_valid ing*_task*}]
 set_output_delay {*}$core_outside -max $budget [get_ports ing*_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports ing*_ready]
 
@@ -56,18 +65,18 @@ set budget [expr {$shift ? 4000 : 444}]
 set_output_delay {*}$core_outside -max $budget [get_ports {disp*_valid disp*_task*}]
 set_output_delay {*}$core_outside -min 0 [get_ports {disp*_valid disp*_task*}]
 set_input_delay {*}$core_outside -max $budget [get_ports disp*_credit]
-set_input_delay {*}$core_outside -min 0 [get_ports disp*_credit]
+set_input_delay {*}$core_outside -min $input_min [get_ports disp*_credit]
 
 # migration-update port
 set budget [expr {$shift ? 4000 : 500}]
 set_input_delay {*}$core_outside -max $budget [get_ports {mig_valid mig_update*}]
-set_input_delay {*}$core_outside -min 0 [get_ports {mig_valid mig_update*}]
+set_input_delay {*}$core_outside -min $input_min [get_ports {mig_valid mig_update*}]
 set_output_delay {*}$core_outside -max $budget [get_ports mig_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports mig_ready]
 
 # register ring
 set_input_delay {*}$ring_outside -max 4000 [get_ports {ring_in_valid ring_in_flit*}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_valid ring_in_flit*}]
+set_input_delay {*}$ring_outside -min $input_min [get_ports {ring_in_valid ring_in_flit*}]
 set_output_delay {*}$ring_outside -max 4000 [get_ports {ring_out_valid ring_out_flit*}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_flit*}]
 
@@ -76,10 +85,15 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_fli
 set budget [expr {$shift ? 4000 : 444}]
 set core_scan_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[6] scan_in[7]}]
 set_input_delay {*}$core_outside -max $budget $core_scan_inputs
-set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_input_delay {*}$core_outside -min $input_min $core_scan_inputs
+# test_mode also reaches ring-clock registers, and the top's Liberty gives that hold arc too, so the flow's input
+# repair times it against the ring clock as well.
+if {[info exists ::env(LTR_SDC_INPUT_HOLD_OFFSET)]} {
+    set_input_delay {*}$ring_outside -min $input_min -add_delay [get_ports test_mode]
+}
 # chain 5 starts on the ring node's registers, so its input counts from the ring clock
 set_input_delay {*}$ring_outside -max $budget [get_ports {scan_in[5]}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[5]}]
+set_input_delay {*}$ring_outside -min $input_min [get_ports {scan_in[5]}]
 set_output_delay {*}$core_outside -max $budget [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 # Chains 8 to 11 and the slice chains run between ports that the layout adds, so synthesis sees none of them. Their
@@ -88,7 +102,7 @@ set layout_scan_inputs [get_ports -quiet {top_scan_in* slice_scan_in*}]
 set layout_scan_outputs [get_ports -quiet {top_scan_out* slice_scan_out*}]
 if {[llength $layout_scan_inputs]} {
     set_input_delay {*}$core_outside -max $budget $layout_scan_inputs
-    set_input_delay {*}$core_outside -min 0 $layout_scan_inputs
+    set_input_delay {*}$core_outside -min $input_min $layout_scan_inputs
 }
 if {[llength $layout_scan_outputs]} {
     set_output_delay {*}$core_outside -max $budget $layout_scan_outputs

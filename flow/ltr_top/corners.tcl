@@ -125,6 +125,28 @@ if {[file exists $hook]} {
 # Functional paths and the scan links into SI pins get margins of their own, each the largest difference between
 # this flow's hold slack and sign-off's measured on the same layout (see the specification, section Hold margins).
 # The delay cells' drive is weak, so slews are repaired again behind them.
+# worst hold slack in ns at the fast and slow corners on the paths from the ports
+proc input_hold_slack {} {
+  set worst 1e9
+  foreach corner {fast slow} {
+    foreach path [find_timing_paths -corner $corner -path_delay min -from [all_inputs] -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return [expr {$worst * [sta::unit_scale time] / 1e-9}]
+}
+
+# Hold repair with the input budgets moved earlier. The functional paths already meet the margin, so the paths from
+# the ports take the buffers, and the scan links the few that their margin lies under this one. The repair took the
+# worst setup from +73 to +27 ps in the flow (ing7_valid, run feeds-1), with or without the setup margin given here.
+proc repair_input_hold {margin setup_margin} {
+  unset_dont_use [get_lib_cells $::delay_cells]
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -max_buffer_percent 30 \
+    {*}$::hold_repair_options
+  set_dont_use [get_lib_cells $::delay_cells]
+  repair_design
+}
+
 proc repair_hold {margin scan_margin} {
   unset_dont_use [get_lib_cells $::delay_cells]
   set scan_flops [get_lib_cells -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"]]

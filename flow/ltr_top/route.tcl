@@ -2,6 +2,22 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 open_corners 7_clock {slow fast}
 
+# slice chain feeds
+# Each slice chain's input and output runs about 220 um on M7 over its slice between a north pin and its buffer
+# under the slice, with no row on the way for a repeater. Run merge-1 routed one such input beside its neighbour's
+# output on the next track all the way: over half of its 40.8 fF was coupling to that output, and its slew reached 0.390 ns at SS against
+# 0.32. Double spacing keeps the next track free, as on the clock trunks.
+set block [ord::get_db_block]
+create_ndr -name scan_feed -spacing *2
+set feed_nets 0
+foreach bterm [$block getBTerms] {
+  if {[regexp {^slice_scan_(in|out)\[} [$bterm getName]]} {
+    assign_ndr -ndr scan_feed -net [[$bterm getNet] getName]
+    incr feed_nets
+  }
+}
+puts "slice chain feeds with double spacing: $feed_nets"
+
 # global route and its congestion map
 global_route -congestion_report_file $report_dir/8_route.congestion.rpt -verbose
 report_corner_timing 8_global_route global_routing
