@@ -293,8 +293,10 @@ FF, and 33.7 ps on the ingress ports (``make check-input-hold``, run input-hold-
 more hold at any input than the shortest insertion delay of its clock, so an input launched by the chip's clock at
 the balanced register needs no hold time of its own. The closest is ``ing4_valid`` at SS, 416.9 ps of hold against
 418.5 ps of insertion (``make check-liberty-input-hold``, release 1.1). On the layouts of run merge-1 the same arc
-asks 404.1 ps against 394.5 ps, and 20 arcs ask more than the insertion delay (see Known limits). In release 1.0, 16
-ingress inputs missed hold by up to 16.1 ps at SS without the driver.
+asked 404.1 ps against 394.5 ps, and 104 arcs asked more than the insertion delay. The top's routed repair now
+repairs the input paths once more with their hold budgets 15 ps earlier, and on the layouts of run feeds-1 the least
+margin is 8.1 ps at SS (``disp16_credit``), 12.1 ps at TT and 11.3 ps at FF. In release 1.0, 16 ingress inputs missed
+hold by up to 16.1 ps at SS without the driver.
 
 Pins
 ----
@@ -765,11 +767,13 @@ The top has 44 chains, each between ports of its own. Chains 0 to 11 run through
 own flops, sorted from the west. Chains 8 and 9 take the two westmost strips, chains 10 and 11 the two eastmost, and
 chains 0 to 7 the strips between, in order. Chain 5 then trades strips with the chain whose strip holds the
 ring-domain flops. Chains 12 to 43 are the slice chains, chain 12 + 4s + j being chain j of slice s, each wired
-through one buffer under the slice pin on either side. In each strip and each slice chain the flops behind one clock gate are
-stitched as a group, because a scan link between two gates' branches of the clock tree needs hold buffers. No chain
-ends on a synchronizer's first stage. The ring-domain flops head chain 5 and pass to the core-clock flops through the
-lockup latch ``scan_lockup_5``. A chain with an odd number of inverting stages gives out the complement of the bits
-shifted in. The four flops of the two reset synchronizers are on no chain.
+through one buffer under the slice pin on either side. The wire between each such buffer and its north pin runs
+about 220 um over the slice with no repeater, at double spacing so that no other wire shares the next track; the
+slowest of them reaches 0.250 ns of slew at SS in the router's timer (run feeds-1). In each strip and each slice
+chain the flops behind one clock gate are stitched as a group, because a scan link between two gates' branches of
+the clock tree needs hold buffers. No chain ends on a synchronizer's first stage. The ring-domain flops head chain 5
+and pass to the core-clock flops through the lockup latch ``scan_lockup_5``. A chain with an odd number of inverting
+stages gives out the complement of the bits shifted in. The four flops of the two reset synchronizers are on no chain.
 
 .. list-table::
    :header-rows: 1
@@ -960,8 +964,9 @@ applicable for that reason and does not judge current density.
      - What stands in for the analysis
    * - crosstalk delay and noise
      - no crosstalk analysis in the flow or at sign-off
-     - the clock trunk rule (below), and the margins of at least 20 ps of setup and 5 ps of hold that each level
-       keeps at sign-off and in flat timing, in both modes (see the specification, section Hold margins)
+     - the clock trunk rule (below), double spacing on the 64 long scan wires over the slices (section Test), and
+       the margins of at least 20 ps of setup and 5 ps of hold that each level keeps at sign-off and in flat
+       timing, in both modes (see the specification, section Hold margins)
    * - electromigration
      - no current-density limits in the kit
      - the power grid's straps (the slice's M6 straps every 4.32 um, the top's 1.6 um straps every 10.8 um on M8 and
@@ -1008,8 +1013,10 @@ Known limits
 ------------
 
 Release 1.1 (commit 6e37371) gives SIGNOFF PASS at both levels (clean-8). The changes of release 1.2 have been laid
-out together in run merge-1, whose slice passes every sign-off check but the record of release 1.1's figures, and
-whose top misses the slew limit at one pin. Release 1.2's record run has not been made yet. The rows below stand in
+out together in run merge-1, whose slice passes every sign-off check but the record of release 1.1's figures. Run
+feeds-1 mended the two checks that the top missed there: the slew at one slice chain input (the feeds now keep the
+next track free) and the hold that the top's Liberty asked at 104 arcs beyond the clock's shortest insertion (now
+at least 8.1 ps under it at SS). Release 1.2's record run has not been made yet. The rows below stand in
 ``signoff/pending`` with their figures.
 
 .. list-table::
@@ -1025,15 +1032,10 @@ whose top misses the slew limit at one pin. Release 1.2's record run has not bee
    * - second draw of mutants at the top
      - 27 of 30 caught with ``--seed 2``, where the default draw catches 29 of 30
      - mutants-seed2-2
-   * - slew at the input of slice 4's chain 3
-     - 0.390 ns at SS against 0.32 ns, at the buffer under the slice that ``slice_scan_in[19]`` drives over 220 um
-     - merge-1
-   * - input hold in the top's Liberty
-     - up to 9.6 ps more than the clock's shortest insertion delay at 20 arcs (``ing4_valid`` at SS)
-     - merge-1
 
 The thinnest margins of merge-1 are the slice's hold at FF, +6.0 ps at its input registers in sign-off, and flat
-hold across the levels, +13 ps at FF.
+hold across the levels, +13 ps at FF. The input hold repair of feeds-1 took the top's setup at SS from +76.6 ps to
++35.3 ps, at ``ing7_valid`` into ``u_ingress_7.ready_q``, where two delay cells lie on the setup path.
 
 Timing figures that involve a memory and all IR-drop figures are estimates, because the memory has a typical view
 only. The top's timing models leave out the path exceptions that name an end point, here the delay bounds and hold

@@ -589,3 +589,14 @@ build folder of each run is under ``build/`` and is not committed, so the commit
      - 0 (sign-off DRC, slice and top a)
      - slice 21,758 placed cells; top slew miss at one pin; IR at most 2.31% (SS, in phase)
      - `release 1.2 changes together <merge-1.rst>`_
+   * - feeds-1
+     - 44d4f63
+     - top
+     - sign-off slack and electrical only, and own checks
+     - +0.035
+     - 0
+     - +0.013
+     - 0
+     - 0 (router)
+     - slice chain feeds at most 0.250 ns of slew (router, SS); top Liberty input hold margin at least +8.1 ps
+     - `slice chain feeds and Liberty input hold <feeds-1.rst>`_

@@ -84,21 +84,25 @@ clusters at both levels, 44 scan chains of at most 1,469 flops with their own to
 timing of `scan_en` and `test_mode` as signals, derated memory checks, a double-spacing rule on the clock trunks,
 M9 straps every 5.4 um for the IR drop with the bump lattice in any phase, and a comparison of each release's
 abstracts with release 1.1's. The figures below come from run merge-1 (the changes laid out together in the working
-build, commits 33d5976 and 1b27a16, see [runs/merge-1.rst](runs/merge-1.rst)), not from a record run, and are
-replaced by release 1.2's record run when it is made.
+build, commits 33d5976 and 1b27a16, see [runs/merge-1.rst](runs/merge-1.rst)), and the top's and the flat rows from
+run feeds-1 (double spacing on the slice chain feeds and the input hold repair for the top's Liberty, see
+[runs/feeds-1.rst](runs/feeds-1.rst)), not from a record run, and are replaced by release 1.2's record run when it is
+made.
 
-| Figure | 1.1 (clean-7) | 1.2 work (merge-1) |
+| Figure | 1.1 (clean-7) | 1.2 work (merge-1; top and flat: feeds-1) |
 |---|---|---|
 | slice setup, func SS / TT / FF, ps | +44.2 / +120.4 / +148.7 | +35.1 / +90.7 / +123.4 |
 | slice hold, func SS / TT / FF, ps | +34.1 / +20.7 / +9.1 | +8.0 / +10.2 / +6.0 |
 | slice setup, shift SS, ps | +2,711.2 | +2,702.1 |
 | worst memory pin, setup SS / hold FF, ps | +108 / +9.1 | +85.7 / +14.9 |
-| top setup, func SS / TT / FF, ps (merge-1a) | +42.5 / +187.7 / +261.3 | +76.6 / +201.2 / +269.8 |
-| top hold, func SS / TT / FF, ps (merge-1a) | +34.3 / +22.4 / +11.7 | +39.8 / +22.9 / +11.6 |
-| top setup, shift SS / TT / FF, ps (merge-1a) | +351.1 / +592.4 / +709.0 | +504.9 / +683.4 / +782.2 |
-| flat func, setup SS / hold SS / hold FF, ps | +34 / +35 / +11 | +47 / +39 / +13 |
-| flat shift, setup SS / hold FF, ps | +333 / +11 | +497 / +13 |
-| `core_clk` lead over `ring_clk` allowed in shift, FF | 0.25 ns | 0.238 ns |
+| top setup, func SS / TT / FF, ps | +42.5 / +187.7 / +261.3 | +35.3 / +178.9 / +257.7 |
+| top hold, func SS / TT / FF, ps | +34.3 / +22.4 / +11.7 | +36.9 / +24.0 / +13.2 |
+| top setup, shift SS / TT / FF, ps | +351.1 / +592.4 / +709.0 | +435.5 / +649.5 / +765.7 |
+| top Liberty, least input hold margin under the clock's shortest insertion, SS / TT / FF, ps | +1.7 (SS) | +8.1 / +12.1 / +11.3 |
+| slew at the slice chain inputs, SS, router's timer | - | 0.250 ns at most (limit 0.32 ns) |
+| flat func, setup SS / hold SS / hold FF, ps | +34 / +35 / +11 | +45 / +37 / +14 |
+| flat shift, setup SS / hold FF, ps | +333 / +11 | +428 / +14 |
+| `core_clk` lead over `ring_clk` allowed in shift, FF | 0.25 ns | 0.242 ns |
 | spare cells, slice / top | none | 448 (47.6 um2, 1.3%) / 1,700 (171.7 um2, 1.3%) |
 | largest distance to a spare gate, slice / top | - | 15.9 um / 33.7 um (flops: 14.2 um / 296.6 um) |
 | scan chains, longest, time per load at 100 MHz | 8, 6,995 flops, 69.96 us | 44, 1,469 flops, 14.70 us |
@@ -127,8 +131,10 @@ Release 1.2 is not signed off yet. Its changes have landed and were laid out tog
 passed every sign-off check but the record check, which still holds release 1.1's figures (cell area and wire length
 grew with the spares and the clock trunk rule), and the top's whole sign-off on merge-1a failed its electrical check
 at one pin (a slew of 0.390 ns at SS against 0.32 ns), while every other check that ended passed, the four
-constraint audits included (its routing check had not ended when this was written). Neither the record run nor the
-release run of release 1.2 has been made. CI (`.ci/run`, with an empty HOME) passed on commit 3bf3623, 13 passed and
+constraint audits included (its routing check had not ended when this was written). Run feeds-1 mended that slew
+and the top Liberty's input hold; on its layouts the sign-off command's slack and electrical checks passed at the
+top, as did the project's own checks that were run there. Neither the record run nor the release run of release
+1.2 has been made. CI (`.ci/run`, with an empty HOME) passed on commit 3bf3623, 13 passed and
 0 failed in 1,090 s.
 
 The RTL is frozen at commit efe3d81. Two changes followed, each with the report that asked for it: the reset
@@ -165,12 +171,10 @@ Closed:
 - the clock trunk nets routed at double spacing at both levels (run clocknet-1)
 - each level's abstract compared with release 1.1's in `make handoff`; the slice's outline is fixed (runs
   abstract-1, merge-1)
+- the slice chain feeds routed at double spacing, so that the slowest reaches 0.250 ns of slew at SS, and the top's
+  Liberty asking at least 8.1 ps less input hold than its clock's shortest insertion (run feeds-1)
 
 Open, each listed with its figure in [signoff/pending](signoff/pending):
-- the slew at the input of slice 4's chain 3, 0.390 ns at SS against 0.32 ns, on a 220 um wire over the slice with
-  no row for a repeater; a five-times-wide rule on these wires did not route clean (run merge-1)
-- the top's Liberty asks up to 9.6 ps more input hold than its clock's shortest insertion delay at 20 arcs
-  (`make check-liberty-input-hold`, run merge-1)
 - the sustained workload at `INGRESS_FIFO_DEPTH` = 4: 6,858 tasks per 1,000 cycles (7,002 slots) against 7,950, a
   miss at an accepted depth that the design does not use (it uses 12); `make signoff` reports it as a failing step.
   The planned depth of 8 gives 7,990 slots and has no goal
@@ -178,6 +182,9 @@ Open, each listed with its figure in [signoff/pending](signoff/pending):
   interface specification lets a test see
 
 Weaknesses found and not mended:
+- the input hold repair for the top's Liberty moves every input's hold budget by 15 ps, and put two delay cells on
+  the setup path from `ing7_valid` to `u_ingress_7.ready_q`, which then holds 69 ps of hold at FF; the top's setup at
+  SS fell from +76.6 to +35.3 ps there (run feeds-1)
 - the top's two constraint audits at SS, single-threaded in the sign-off command, take about two hours each (125 and
   113 minutes in clean-7), longer than release 1.0's (5,696 to about 7,200 s), and made the top's sign-off take
   12,150 s in clean-7's rerun, where they stopped at the time-out of patience 2 (in clean-8, with patience 3, they
@@ -186,7 +193,7 @@ Weaknesses found and not mended:
   under 40 ms each on both releases' routed tops, at SS in func
 - the slice's hold slack is 6.0 ps at FF in merge-1, at its input registers, which the routed repair takes to 10 ps
   in the flow and not to the 15 ps of the other ends, because 15 ps cost 60 ps of setup on the input pins' paths
-- in shift the `core_clk` pin may lead `ring_clk` by only 0.238 ns at FF in merge-1 (0.25 ns in release 1.1), a
+- in shift the `core_clk` pin may lead `ring_clk` by only 0.242 ns at FF in feeds-1 (0.25 ns in release 1.1), a
   limit set by functional core-to-ring paths that the shift constraints still time although their D pins are not
   captured (runs shift-timing-1, merge-1)
 - the routed scan shifts use no setup and hold windows; the whole top with live D pins, now a step of `make signoff`
