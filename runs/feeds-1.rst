@@ -130,8 +130,7 @@ ns:
 Own checks on these layouts
 ---------------------------
 
-Run one after another in the build of this record; ``make check-scan-routed-top-full`` was still running when this
-record was written and has no result here.
+Run one after another in the build of this record.
 
 .. list-table::
    :header-rows: 1
@@ -153,5 +152,7 @@ record was written and has no result here.
        hold +14 ps at FF; in shift ``core_clk`` may lead ``ring_clk`` by 0.242 ns at FF
    * - ``make check-scan-top``
      - passed (28 s)
+   * - ``make check-scan-routed-top-full``
+     - passed (939 s)
    * - ``make check-liberty-input-hold``
      - passed, see above

@@ -131,11 +131,10 @@ Release 1.2 is not signed off yet. Its changes have landed and were laid out tog
 passed every sign-off check but the record check, which still holds release 1.1's figures (cell area and wire length
 grew with the spares and the clock trunk rule), and the top's whole sign-off on merge-1a failed its electrical check
 at one pin (a slew of 0.390 ns at SS against 0.32 ns), while every other check that ended passed, the four
-constraint audits included (its routing check had not ended when this was written). Run feeds-1 mended that slew
-and the top Liberty's input hold; on its layouts the sign-off command's slack and electrical checks passed at the
-top, as did the project's own checks that were run there. Neither the record run nor the release run of release
-1.2 has been made. CI (`.ci/run`, with an empty HOME) passed on commit 3bf3623, 13 passed and
-0 failed in 1,090 s.
+constraint audits included (its routing check had not ended when this was written). Run feeds-1 mended that slew and
+the top Liberty's input hold; on its layouts the sign-off command's slack and electrical checks passed at the top,
+as did the project's own checks that were run there. Neither the record run nor the release run of release 1.2 has
+been made. CI (`.ci/run`, with an empty HOME) passed on commit 4d603d3, 13 passed and 0 failed in 1,245 s.
 
 The RTL is frozen at commit efe3d81. Two changes followed, each with the report that asked for it: the reset
 synchronizer's test-mode bypass (commit 7535617) and the slice's port registers (commit 4f0b2f8, from the worst-path
