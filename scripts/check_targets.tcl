@@ -104,6 +104,21 @@ dict for {edge ports} $order {
   set previous -1
   set misplaced {}
   set unordered {}
+  # an edge written as north:u_slice_3 holds the pins over that instance
+  lassign [split $edge :] side over
+  set span {}
+  if {$over ne ""} {
+    set inst [$block findInst $over]
+    if {$inst eq "NULL"} {
+      fail "pins $edge" "no instance $over" "all [llength $ports] in file order"
+      continue
+    }
+    set span [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  }
+  if {$side ni {south north west east}} {
+    fail "pins $edge" "unknown edge $side" "all [llength $ports] in file order"
+    continue
+  }
   foreach port $ports {
     lappend listed $port
     set bterm [$block findBTerm $port]
@@ -112,11 +127,14 @@ dict for {edge ports} $order {
       continue
     }
     set box [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getBox]
-    switch $edge {
+    switch $side {
       south { set on_edge [expr {[$box yMin] == [$die yMin]}]; set along [$box xMin] }
       north { set on_edge [expr {[$box yMax] == [$die yMax]}]; set along [$box xMin] }
       west { set on_edge [expr {[$box xMin] == [$die xMin]}]; set along [$box yMin] }
       east { set on_edge [expr {[$box xMax] == [$die xMax]}]; set along [$box yMin] }
+    }
+    if {$span ne "" && ([$box xMin] < [lindex $span 0] || [$box xMax] > [lindex $span 1])} {
+      set on_edge 0
     }
     if {!$on_edge} {
       lappend misplaced $port

@@ -59,6 +59,11 @@ check-targets-cases:
 	  $(SLICE_PNR)/final.def > $(CHECKS)/cases/signal_on_m7.def
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -s check-targets-case-m7
 	grep -q '^FAIL signal routing *up to M7' $(CHECKS)/cases/signal_on_m7.log
+	awk '/^    - slice_scan_in\[0\] \+ NET/ { pin = 1 } pin && sub(/FIXED \( 9900 /, "FIXED ( 82900 ") { pin = 0 } \
+	  { print }' $(TOP_PNR)/final.def > $(CHECKS)/cases/scan_pin_off_slice.def
+	! cmp -s $(TOP_PNR)/final.def $(CHECKS)/cases/scan_pin_off_slice.def
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -s check-targets-case-scan-pin
+	grep -q '^FAIL pins north:u_slice_0 *1 off' $(CHECKS)/cases/scan_pin_off_slice.log
 	! tclsh scripts/check_levels.tcl tests/cases/ir_drop_over/slice.json tests/cases/ir_drop_over/top.json \
 	  $(CHECKS)/cases > $(CHECKS)/cases/ir_drop_over.log
 	grep -q '^FAIL IR drop of both levels *3.07%' $(CHECKS)/cases/ir_drop_over.log
@@ -119,6 +124,10 @@ check-power-sources-cases: $(TOP_PNR)/2_pdn.odb
 .PHONY: check-targets-case-m7
 check-targets-case-m7:
 	$(call check_targets,ltr_slice,$(CHECKS)/cases/signal_on_m7.def,final,$(SLICE_PNR),$(CHECKS)/cases/signal_on_m7.log)
+
+.PHONY: check-targets-case-scan-pin
+check-targets-case-scan-pin:
+	$(call check_targets,ltr_top,$(CHECKS)/cases/scan_pin_off_slice.def,final,$(TOP_PNR),$(CHECKS)/cases/scan_pin_off_slice.log)
 
 flat-timing-cases:
 	@mkdir -p $(CHECKS)/cases
