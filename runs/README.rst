@@ -600,3 +600,15 @@ build folder of each run is under ``build/`` and is not committed, so the commit
      - 0 (router)
      - slice chain feeds at most 0.250 ns of slew (router, SS); top Liberty input hold margin at least +8.1 ps
      - `slice chain feeds and Liberty input hold <feeds-1.rst>`_
+   * - clean-9-checks
+     - layouts of 4d603d3 (clean-9), checks of 04276e9
+     - both
+     - hand-off views and the own checks on clean-9's layouts, no sign-off
+     - +0.045 (flat, func)
+     - 0
+     - +0.014 (flat)
+     -
+     -
+     - hand-off reports as clean-9's; ``make check-targets-top`` fails on the order of the scan pins over the
+       slices, a fault of the check
+     - `own checks on clean-9's layouts <clean-9-checks.rst>`_
