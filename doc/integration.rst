@@ -60,9 +60,9 @@ model, contains paths inside the slices only as the slice's model gives them. Fl
 project's own check (``make flat-timing``).
 
 The kit has one set of RC rules, so the three SPEF files of a level give every net the same total capacitance. They
-differ only in how the extraction numbered and split the nodes of a few nets, at most 24 of the top's 65,176 and 15
-of the slice's 21,996 (handoff-2). The kit also ships no layout of ``fakeram_256x64``, so the memories are empty
-cells in the GDS that DRC and LVS take as their LEF pins.
+differ only in how the extraction numbered and split the nodes of a few nets, at most 23 of the top's 66,752 and 15
+of the slice's 22,228 (clean-9, compared in run clean-9-checks). The kit also ships no layout of ``fakeram_256x64``,
+so the memories are empty cells in the GDS that DRC and LVS take as their LEF pins.
 
 The constraint files choose their mode from the environment variable ``SIGNOFF_MODE``. The delivered SDC of each
 mode was written from them with the routed parasitics loaded at the slow corner, which fixes the reference register
@@ -103,19 +103,19 @@ Clocks
 In func the two clocks are asynchronous. In shift both pins must carry the same clock, because chain 5 passes from
 the ring-domain flops into the core domain through a lockup latch, and the shift constraints time the two domains as
 one clock. The latch (``DLLx1``, open while ``ring_clk`` is low) hands each bit on half a period after the ring flop
-launched it, so the link out of the latch has 5.18 ns of setup and 4.65 ns of hold slack at SS (4.79 ns of hold at
-FF). The ``core_clk`` pin may therefore lag ``ring_clk`` by up to 4.6 ns. It may lead it by at most 0.25 ns at FF
-(0.47 ns at SS), a limit set not by the latch but by the hold of the functional paths from core-clock to ring-clock
-flops, which the shift constraints still time although ``scan_en`` keeps their D pins from being captured (``make
-flat-timing``, layouts of commit 34f0cb8; 0.238 ns at FF and 0.421 ns at SS in run merge-1). In shift, driving both
-pins from one net keeps well inside both limits. A capture cycle must not pulse both pins together from one net (see
-Test). The SDC clock names equal the port names. Setup uncertainty is 33 ps and hold uncertainty 8 ps, with 5% OCV
-derates on cells and nets and 10% on the memories' delays and on their setup and hold checks.
+launched it, so the link out of the latch has 5.14 ns of setup and 4.68 ns of hold slack at SS (4.78 ns of hold at
+FF). The ``core_clk`` pin may therefore lag ``ring_clk`` by up to 4.68 ns. It may lead it by at most 0.24 ns at FF
+(0.42 ns at SS), a limit set not by the latch but by the hold of the functional paths from core-clock to ring-clock
+flops, which the shift constraints still time although ``scan_en`` keeps their D pins from being captured (clean-9,
+``make flat-timing``). In shift, driving both pins from one net keeps well inside both limits. A capture cycle must
+not pulse both pins together from one net (see Test). The SDC clock names equal the port names. Setup uncertainty is
+33 ps and hold uncertainty 8 ps, with 5% OCV derates on cells and nets and 10% on the memories' delays and on their
+setup and hold checks.
 
 Each level's clock tree starts at its clock pin. ``core_clk`` enters the top on the south edge at the centre of the
 central region, beside the port registers and the slices' clock pins. The delivered Liberty of each level gives the
 insertion delay of each clock pin as its ``min_clock_tree_path`` and ``max_clock_tree_path`` tables, in ps for a
-rising edge at an input transition of 0 and of about 310 ps (``make clock-insertion``).
+rising edge at an input transition of 0 and of about 310 to 320 ps (clean-9, ``make clock-insertion``).
 
 .. list-table::
    :header-rows: 1
@@ -125,23 +125,23 @@ rising edge at an input transition of 0 and of about 310 ps (``make clock-insert
      - TT, min to max
      - FF, min to max
    * - top, ``core_clk``
-     - 418.5 to 525.9 (450.0 to 557.1)
-     - 311.4 to 403.3 (332.0 to 422.9)
-     - 246.6 to 335.9 (259.8 to 348.4)
+     - 402.6 to 489.4 (434.3 to 521.1)
+     - 301.9 to 372.8 (323.3 to 394.2)
+     - 245.4 to 308.2 (259.7 to 322.5)
    * - top, ``ring_clk``
-     - 77.1 to 86.5 (107.1 to 116.4)
-     - 59.1 to 66.8 (79.0 to 86.3)
-     - 48.8 to 55.8 (61.7 to 68.3)
+     - 92.6 to 104.3 (124.6 to 136.4)
+     - 70.0 to 78.5 (91.3 to 99.8)
+     - 56.9 to 64.7 (71.1 to 78.8)
    * - slice, ``core_clk``
-     - 244.3 to 319.0 (273.9 to 347.9)
-     - 186.1 to 246.2 (204.9 to 265.2)
-     - 148.2 to 204.9 (160.0 to 217.2)
+     - 219.1 to 270.5 (248.4 to 298.7)
+     - 163.4 to 206.5 (182.4 to 224.3)
+     - 131.8 to 170.4 (143.8 to 181.3)
 
 The top's minimum comes from registers inside the slices, whose clock pins the top's tree reaches first. The mean
 clock arrival at the top's port registers, midway between early and late and with the constraints' driving cell on
-the clock pin, is 524.5 ps at SS, 380.2 ps at TT and 299.7 ps at FF for the 1,824 ingress registers (516.0 to
-534.0 ps at SS), and 113.5, 82.4 and 64.9 ps for the 124 ring registers (``make port-latency``). The sign-off runs of
-clean-4 gave the figures below for release 1.0, whose ``core_clk`` entered on the north edge.
+the clock pin, is 472.2 ps at SS, 355.3 ps at TT and 289.8 ps at FF for the 1,824 ingress registers (465.5 to 477.6
+ps at SS), and 111.9, 84.3 and 68.7 ps for the 124 ring registers (clean-9, ``make port-latency``). The sign-off
+runs of clean-4 gave the figures below for release 1.0, whose ``core_clk`` entered on the north edge.
 
 .. list-table::
    :header-rows: 1
@@ -171,10 +171,10 @@ clean-4 gave the figures below for release 1.0, whose ``core_clk`` entered on th
      - 61 ps
      - 1.5 ps
 
-Timed flat across both levels from the top's ``core_clk`` pin, the latest register is clocked 586.2 ps after the pin
-at SS and 366.7 ps at FF, and the skew over all registers is 94.8 ps and 83.8 ps. The slices' registers are clocked
-32.7 ps before the top's at SS and 2.3 ps before at FF, on average (layouts of commit 34f0cb8, ``make flat-timing``).
-In clean-4 these were 639.9 and 399.2 ps, 70.2 and 64.0 ps, and 21.5 and 8.4 ps.
+Timed flat across both levels from the top's ``core_clk`` pin, the latest register is clocked 529.2 ps after the pin
+at SS and 331.0 ps at FF, and the skew over all registers is 70.9 ps and 54.2 ps. The slices' registers are clocked
+17.4 ps before the top's at SS and 7.9 ps before at FF, on average (clean-9, ``make flat-timing``). In clean-4 these
+were 639.9 and 399.2 ps, 70.2 and 64.0 ps, and 21.5 and 8.4 ps.
 
 Resets
 ------
@@ -257,7 +257,7 @@ The budgets count from the clock's mean arrival at the top's own registers, not 
 names a register near that mean as its reference. The timing models, like any block model, count from the clock pin,
 so the chip's clock must reach the top's ``core_clk`` pin that much earlier than the registers of the network and
 the engines that face it. The reference register's clock arrives after the pin as below, for setup (late) and hold
-(early), on the layouts of commit 34f0cb8 (``make handoff``).
+(early), on clean-9's layouts (``make handoff``).
 
 .. list-table::
    :header-rows: 1
@@ -268,35 +268,35 @@ the engines that face it. The reference register's clock arrives after the pin a
      - ``ring_clk``, late
      - ``ring_clk``, early
    * - SS
-     - 527.9 ps
-     - 456.5 ps
-     - 88.8 ps
-     - 75.5 ps
+     - 493.5 ps
+     - 424.4 ps
+     - 107.1 ps
+     - 91.6 ps
    * - TT
-     - 385.5 ps
-     - 334.4 ps
-     - 67.7 ps
-     - 57.7 ps
+     - 371.1 ps
+     - 322.8 ps
+     - 81.4 ps
+     - 69.8 ps
    * - FF
-     - 305.9 ps
-     - 267.3 ps
-     - 56.0 ps
-     - 48.0 ps
+     - 304.7 ps
+     - 264.3 ps
+     - 66.9 ps
+     - 57.7 ps
 
-With that arrival taken out, the top's model gives the routed slack to within 1.2 ps at the worst port of each
-interface at every corner, and the slice's model its own routed slack to within 0.7 ps. Neither is optimistic by as
-much as 0.1 ps anywhere (runs handoff-2 and handoff-3, and ``make handoff`` on the layouts above).
+With that arrival taken out, the top's model gives the routed slack to within 1.3 ps at the worst port of each
+interface at every corner, and the slice's model its own routed slack to within 0.5 ps. Neither is optimistic by as
+much as 0.1 ps anywhere (clean-9, ``make handoff``).
 
 Every input of the top meets hold without any driving cell, in func and shift at SS, TT and FF, so a sender may
-drive the inputs through any buffer. The least hold slack without a driver is 30.0 ps, at ``ring_in_flit[10]`` at
-FF, and 33.7 ps on the ingress ports (``make check-input-hold``, run input-hold-1). The top's Liberty asks for no
-more hold at any input than the shortest insertion delay of its clock, so an input launched by the chip's clock at
-the balanced register needs no hold time of its own. The closest is ``ing4_valid`` at SS, 416.9 ps of hold against
-418.5 ps of insertion (``make check-liberty-input-hold``, release 1.1). On the layouts of run merge-1 the same arc
-asked 404.1 ps against 394.5 ps, and 104 arcs asked more than the insertion delay. The top's routed repair now
-repairs the input paths once more with their hold budgets 15 ps earlier, and on the layouts of run feeds-1 the least
-margin is 8.1 ps at SS (``disp16_credit``), 12.1 ps at TT and 11.3 ps at FF. In release 1.0, 16 ingress inputs missed
-hold by up to 16.1 ps at SS without the driver.
+drive the inputs through any buffer. The least hold slack without a driver is 37.1 ps, at ``ing2_task[24]`` at FF,
+and no interface keeps less than 37 ps (clean-9, ``make check-input-hold``). The top's Liberty asks for no more hold
+at any input than the shortest insertion delay of its clock, so an input launched by the chip's clock at the
+balanced register needs no hold time of its own. The closest is ``disp16_credit`` at SS, 394.4 ps of hold against
+402.6 ps of insertion, a margin of 8.1 ps, and the least margins at TT and FF are 12.1 ps and 11.3 ps (clean-9,
+``make check-liberty-input-hold``). The top's routed repair repairs the input paths once more with their hold
+budgets 15 ps earlier to keep this margin, because without that step 104 arcs asked more than the insertion delay
+(run merge-1). In release 1.1 the closest was ``ing4_valid`` at SS, 416.9 ps of hold against 418.5 ps of insertion.
+In release 1.0, 16 ingress inputs missed hold by up to 16.1 ps at SS without the driver.
 
 Pins
 ----
@@ -307,10 +307,10 @@ Top
 All signal pins of the top are on the south and north edges. The south edge carries the ingress, dispatch and
 migration pins in the engine array's order. Each slice sits directly above the dispatch pins of its four engines,
 and each dispatch pin lies straight below the slice pin that drives or reads it, on M5 where the slice pin is on M5
-and on M7 where it is on M3. The ingress and migration pins are spread evenly under the central region and the
-north pins over it, alternating between M5 and M7. The scan pins over a slice are spread evenly over its width, 1 um
-in from each side, alternating between M5 and M7 as well. Every pin of release 1.1 keeps its place, and the
-abstract of release 1.2 adds only the 72 scan pins (``make check-abstract``, see Outline and pins).
+and on M7 where it is on M3. The ingress and migration pins are spread evenly under the central region and the north
+pins over it, alternating between M5 and M7. The scan pins over a slice are spread evenly over its width, 1 um in
+from each side, alternating between M5 and M7 as well. Every signal pin of release 1.1 keeps its place, and the
+abstract of release 1.2 adds only the 72 scan pins (clean-9, ``make check-abstract``, see Outline and pins).
 
 .. list-table::
    :header-rows: 1
@@ -381,8 +381,8 @@ Outline and pins
 ----------------
 
 From release 1.2 on, the outline, the pins and the base layers of each level are fixed, so that a later change can
-be made in metal alone. The outline below is that of release 1.1 (commit 6e37371, run clean-8). Both LEFs give
-``CLASS BLOCK`` with no ``ORIGIN``, ``SYMMETRY`` or ``SITE``, so each outline starts at (0, 0). Each LEF also
+be made in metal alone. The outline below is that of release 1.2 (clean-9), the same as release 1.1's. Both LEFs
+give ``CLASS BLOCK`` with no ``ORIGIN``, ``SYMMETRY`` or ``SITE``, so each outline starts at (0, 0). Each LEF also
 obstructs the whole outline on every layer in use, the threshold-voltage layers included.
 
 .. list-table::
@@ -404,7 +404,7 @@ obstructs the whole outline on every layer in use, the threshold-voltage layers 
      - 665.928 um
      - 265.68 um
      - 176,923.8 um2
-     - 4,627 signal pins on the south edge and 151 on the north edge, ``VDD`` and ``VSS`` on M9
+     - 4,627 signal pins on the south edge and 223 on the north edge, ``VDD`` and ``VSS`` on M9
      - M1 to M9
 
 Release 1.1 changed both outlines, because the slice's new port registers shrank its die. The slice and the top
@@ -445,14 +445,16 @@ missing or that holds a statement the comparison does not read also fails. ``mak
 comparison on any two LEFs (``SLICE_ABSTRACT``, ``TOP_ABSTRACT``), and ``make check-abstract-cases`` shows it
 failing on a moved pin, a missing or cut file and a scan port off the north edge.
 
-Each line of the expected changes gives the level, the kind of change, a name, an edge and the reason. The kinds
-are ``added`` and ``removed`` for a pin, ``direction``, ``use``, ``layer``, ``edge`` and ``shapes`` for a pin
-that stays, ``size``, ``origin``, ``class``, ``symmetry``, ``site`` and ``foreign`` for the outline (name
-``outline``), and ``obs`` for the obstructions of a layer (the layer as the name). A ``*`` in the name stands for
-any characters, and the edge (``N``, ``S``, ``E``, ``W`` or ``-`` for any) is the pin's edge after the change.
-Release 1.2 expects only new scan ports at the top, ``top_scan_in[*]``, ``top_scan_out[*]``, ``slice_scan_in[*]``
-and ``slice_scan_out[*]``, all on the north edge. No pin of the slice may change. A pin already in release 1.1
-that moves to make room for them is a difference that fails the hand-off.
+Each line of the expected changes gives the level, the kind of change, a name, an edge and the reason. The kinds are
+``added`` and ``removed`` for a pin, ``direction``, ``use``, ``layer``, ``edge`` and ``shapes`` for a pin that
+stays, ``size``, ``origin``, ``class``, ``symmetry``, ``site`` and ``foreign`` for the outline (name ``outline``),
+and ``obs`` for the obstructions of a layer (the layer as the name). A ``*`` in the name stands for any characters,
+and the edge (``N``, ``S``, ``E``, ``W`` or ``-`` for any) is the pin's edge after the change. Release 1.2 expects
+only new scan ports at the top, ``top_scan_in[*]``, ``top_scan_out[*]``, ``slice_scan_in[*]`` and
+``slice_scan_out[*]``, all on the north edge, and new shapes of the top's supply pins, whose M9 straps are now every
+5.4 um. No pin of the slice may change. A pin already in release 1.1 that moves to make room for them is a
+difference that fails the hand-off. On clean-9 the slice's LEF has no difference from release 1.1's, and the top's
+has 74, the 72 scan pins and the shapes of ``VDD`` and ``VSS``, all expected (``make handoff``).
 
 Power
 -----
@@ -468,9 +470,9 @@ takes up to three points 5.4 um apart. The top's sign-off configuration lists th
 for each net, and ``make check-power-sources`` compares that list with the power-grid step.
 
 Decap cells of the kit (``DECAPx1`` to ``DECAPx10``, RVT) are placed before detailed routing where a static drop
-analysis finds the most current, 1,177 cells with 2.5 pF in 168 um2 in each slice and 9,433 cells with 25 pF in
-1,619 um2 in the top (layouts of commit 34f0cb8). They have no Liberty view, so the power and IR figures leave them
-out, their leakage included.
+analysis finds the most current, 1,222 cells with 2.5 pF in 169 um2 in each slice and 9,758 cells with 25 pF in
+1,627 um2 in the top (clean-9, the routing stage's decap report). They have no Liberty view, so the power and IR
+figures leave them out, their leakage included.
 
 The static IR-drop limit of 3% of each net is shared between the levels, because their drops add.
 
@@ -611,7 +613,7 @@ Layers
      - rails on M1 and M2, straps on M5 to M9, pins on M9
 
 M1 is used inside the cells, and M8 and M9 carry only the power mesh. The memories block M1 to M4 inside the slice.
-On the routed layouts the slice's signals reach up to M6 and the top's up to M7 (clean-4, ``make check-targets``).
+On the routed layouts the slice's signals reach up to M6 and the top's up to M7 (clean-9, ``make check-targets``).
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -620,9 +622,9 @@ From release 1.2 on, the outline, the pins and the base layers of both levels st
 metal layers above them by rewiring spare cells. The clusters, their contents and their spacing are given in the
 specification, section Spare cells. Each level's hand-off folder lists its spares in ``L.spares``. The last two
 columns below give the largest Manhattan distance, over every point of the standard-cell rows, to the nearest spare
-of a gate kind (the worst kind) and to the nearest spare flop, on the routed layouts. The top's strip has no spare
-flop, because no register of the top lies within 20 um of its clusters, so a register added there must come from
-the central region.
+of a gate kind (the worst kind) and to the nearest spare flop, on clean-9's layouts (``make handoff``). The top's
+strip has no spare flop, because no register of the top lies within 20 um of its clusters, and neither have eight
+clusters at the north end of the central region, so a register added in the strip must come from the central region.
 
 .. list-table::
    :header-rows: 1
@@ -639,15 +641,15 @@ the central region.
      - 448
      - 32
      - the logic channel between the macro columns
-     - 16.7 um
-     - 14.4 um
+     - 15.9 um
+     - 14.2 um
    * - top
      - 124
-     - 1,701
-     - 89
+     - 1,700
+     - 88
      - the central region (96 clusters) and the south strip (28)
-     - 33.8 um
-     - 296.5 um
+     - 33.7 um
+     - 296.6 um
 
 ``make check-spares`` compares each level's final DEF with the list of spares that the flow wrote when it placed
 them (``reports/spares.txt`` in the layout folder). It fails on a missing or resized spare and on a spare input that
@@ -730,8 +732,8 @@ inside an ``ltr_sram_256x64`` wrapper, and the wrappers are named by use so that
 
 The kit gives the macro a typical Liberty view only. It stands for all corners with a 10% derate on its delays and
 on its setup and hold checks, which makes the view's 50 ps setup and hold 55 ps at every input pin. Every timing
-figure that involves a macro is an estimate. The slice's sign-off reads these worst slacks at the memory pins on
-the layout of run memhold-1, in ns (``make memory-pins-slice``):
+figure that involves a macro is an estimate. The slice's sign-off in clean-9 reads these worst slacks at the memory
+pins, in ns (``make memory-pins-slice``):
 
 .. list-table::
    :header-rows: 1
@@ -741,19 +743,19 @@ the layout of run memhold-1, in ns (``make memory-pins-slice``):
      - Setup, shift
      - Hold, func and shift
    * - SS
-     - +0.0720
-     - +8.9610
-     - +0.0820
+     - +0.0857
+     - +8.9747
+     - +0.0800
    * - TT
-     - +0.3723
-     - +9.2613
-     - +0.0470
+     - +0.3709
+     - +9.2599
+     - +0.0450
    * - FF
-     - +0.5413
-     - +9.4302
-     - +0.0135
+     - +0.5249
+     - +9.4139
+     - +0.0149
 
-The worst setup at a memory pin is on the write data of a directory memory. The worst hold at FF is on a queue
+The worst setup at a memory pin is on the write data of a queue memory. The worst hold at FF is on a queue
 memory's write data, whose path holds only the write register, the error-injection gate and a delay cell.
 
 Test
@@ -814,10 +816,11 @@ stages gives out the complement of the bits shifted in. The four flops of the tw
      - ``core_clk``
      - no
 
-These lengths are traced from the stitched and the final netlists (run scan-chains-1). All 17,622 flops of the top
-outside the synchronizers and its 38,336 slice flops are on a chain, 55,958 of the 55,962 flops in all. The slice's
-own four chains are as before, and the chain list in the hand-off gives every chain with its ports, length and
-inversion.
+These lengths are traced from the stitched and the final netlists (clean-9, ``make check-scan-top`` and ``make
+handoff``). All 17,622 flops of the top outside the synchronizers and its 38,336 slice flops are on a chain, 55,958
+of the 55,962 flops in all. The 344 spare flops of the final netlist (88 at the top and 32 in each slice copy) are
+on no chain either, because their scan enable stays tied low. The slice's own four chains are as before, and the
+chain list in the hand-off gives every chain with its ports, length and inversion.
 
 ``make check-scan-routed`` shifts every chain of both levels' routed netlists, the top with its eight slice copies,
 with the delays of the fast corner written by the router's timer from the routed parasitics, so that the clock
@@ -835,10 +838,11 @@ Capture
 
 In a capture cycle ``scan_en`` is low, ``test_mode`` and both resets stay high, and each clock pin gets at most one
 pulse. Either procedure below is correct. Pulsing both pins together from one net, as in shift, is not, because the
-ring clock reaches its flops about 470 ps before the core clock reaches the ``u_reg_bus`` flops at SS. Every path
-from the ring-side flops ``u_ring_node.request*`` and ``u_ring_node.ring_up`` into ``u_reg_bus`` then misses hold,
-89 endpoints by up to 306 ps at SS and 190 ps at FF, and those flops capture the ring flops' new values. The paths
-from the core domain into the ring domain keep 477 ps of hold at SS (255 ps at FF) and over 9 ns of setup.
+ring clock reaches its flops about 360 ps before the core clock reaches the top's own flops at SS (clean-9, ``make
+port-latency``). Paths from the ring-side flops ``u_ring_node.request*`` and ``u_ring_node.ring_up`` into
+``u_reg_bus`` then miss hold, 60 of the 89 endpoints by up to 269 ps at SS and all 89 by up to 187 ps at FF, and
+those flops capture the ring flops' new values. The paths from the core domain into the ring domain keep 426 ps of
+hold at SS (243 ps at FF) and over 9 ns of setup (clean-9, ``make capture-mask``).
 
 .. list-table::
    :header-rows: 1
@@ -859,7 +863,7 @@ from the core domain into the ring domain keep 477 ps of hold at SS (255 ps at F
      - both pins together
      - 89, the flops of ``ltr_top.capture_mask``
      - all 89 ring-to-core endpoints (the 36 core-to-ring endpoints stay tested)
-     - 966 of the 929,941 cell pins of both levels are observed only at the masked flops, so about 0.1% of the
+     - 968 of the 953,063 cell pins of both levels are observed only at the masked flops, so about 0.1% of the
        stuck-at faults go untested
 
 The fault figure is an estimate. It counts the data pins of the masked flops and every pin of a cell whose timing
@@ -880,9 +884,9 @@ Both sign-off modes hold ``scan_en`` and ``test_mode`` by case analysis, so sign
 ``scan_en`` reaches the ``SE`` pin of every scan flop and the ``SE`` test pin of every clock gate. ``test_mode``
 reaches 2,813 D pins at the top through the bypass of the two reset synchronizers, and no register in the slice. The
 requirement at the pins is given below in ps against a rising edge at the clock pin, at zero input and clock
-transitions and without the clock uncertainty, which the chip's own constraints add. A hold figure below zero means
-that the signal may change that long before the edge. In shift both clock pins carry one clock, so the larger
-figure of the two clocks applies.
+transitions and without the clock uncertainty, which the chip's own constraints add (clean-9, ``make
+check-test-controls``). A hold figure below zero means that the signal may change that long before the edge. In
+shift both clock pins carry one clock, so the larger figure of the two clocks applies.
 
 .. list-table::
    :header-rows: 1
@@ -897,45 +901,45 @@ figure of the two clocks applies.
    * - top
      - ``scan_en``
      - ``core_clk``
-     - 1153.6
-     - 258.9
-     - 599.0
-     - 157.7
+     - 1028.3
+     - 269.9
+     - 552.7
+     - 169.1
    * - top
      - ``scan_en``
      - ``ring_clk``
-     - 371.9
-     - -203.6
-     - 210.8
-     - -116.1
+     - 302.1
+     - -144.7
+     - 179.6
+     - -90.7
    * - top
      - ``test_mode``
      - ``core_clk``
-     - 391.8
-     - 330.1
-     - 187.0
-     - 189.3
+     - 246.2
+     - 328.4
+     - 85.2
+     - 212.9
    * - top
      - ``test_mode``
      - ``ring_clk``
-     - 178.9
-     - 25.7
-     - 75.5
-     - 21.2
+     - 172.9
+     - -4.5
+     - 78.5
+     - 8.2
    * - slice
      - ``scan_en``
      - ``core_clk``
-     - 499.5
-     - -68.0
-     - 279.1
-     - -4.9
+     - 496.8
+     - -136.6
+     - 284.9
+     - -60.9
 
-At the top at SS, ``scan_en`` must therefore settle 1.15 ns before the capture edge and stay until 0.26 ns after
-the last shift edge, each with the clock uncertainty added. The delivered Liberty of each corner carries these
-figures as the ``setup_rising`` and ``hold_rising`` arcs of the two pins, as tables of the clock and signal
-transitions. The views are written with both pins free, and a setup or hold requirement does not depend on the
-clock period, so one Liberty per corner serves func and shift. In func both pins must be held at 0 by case analysis. The slice's ``test_mode`` pin has no
-arc because it reaches no register.
+At the top at SS, ``scan_en`` must therefore settle 1.03 ns before the capture edge and stay until 0.27 ns after the
+last shift edge, each with the clock uncertainty added. The delivered Liberty of each corner carries these figures
+as the ``setup_rising`` and ``hold_rising`` arcs of the two pins, as tables of the clock and signal transitions. The
+views are written with both pins free, and a setup or hold requirement does not depend on the clock period, so one
+Liberty per corner serves func and shift. In func both pins must be held at 0 by case analysis. The slice's
+``test_mode`` pin has no arc because it reaches no register.
 
 ``make check-test-controls`` times both pins in shift at SS and FF on the routed slice, on the routed top with the
 slice's timing model and on both levels flat. The ports keep the input delays of the shift constraints. The check
@@ -981,7 +985,8 @@ and cuts of the clock nets are the kit's minimum, so their current density is th
 
 The clock nets above the leaves carry the non-default rule ``clock_trunk`` at both levels, which doubles the spacing
 at the layer's own width (see the specification, section Clock trunk rule). A clock net has it when all its loads
-are clock buffers, inverters or clock gates. The router keeps it on all but the wire next to cell pins.
+are clock buffers, inverters or clock gates. The router keeps it on all but the wire next to cell pins. The table
+gives clean-9's layouts (``make check-clock-rule``, and for the south strip run clean-9-checks).
 
 .. list-table::
    :header-rows: 1
@@ -993,21 +998,21 @@ are clock buffers, inverters or clock gates. The router keeps it on all but the 
      - Drawn at the rule
      - Other clock wire
    * - slice
-     - 378
-     - 136
-     - 7,222 um
-     - 98.6%
-     - 7,109 um
+     - 397
+     - 161
+     - 6,695 um
+     - 98.5%
+     - 8,018 um
    * - top
-     - 2,097
-     - 836 (163 of them in the south strip, 4,099 um there)
-     - 38,032 um
-     - 99.7%
-     - 40,050 um
+     - 2,019
+     - 808 (153 of them in the south strip, 4,130 um there)
+     - 39,864 um
+     - 99.6%
+     - 42,047 um
 
 ``make check-clock-rule`` checks on each routed DEF that every trunk and branch net carries the rule, that no other
 net does, and that at least 80% of their wire is drawn at it. The slice's LEF is the same as in release 1.1
-(run clocknet-1).
+(clean-9, ``make check-abstract``).
 
 Known limits
 ------------
