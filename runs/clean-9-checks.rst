@@ -125,6 +125,10 @@ Failed
 It fails the same way over each of the eight slices. The pins are in file order on the layout (``slice_scan_in[0]``
 at x = 9.888 um to ``slice_scan_out[3]`` at 61.632 um over slice 0). The check picks the axis from the edge name,
 and the edge names with a slice (``north:u_slice_0``) match none of its cases, so it compares stale positions. Every
-other line of the check passed, the top's signals up to M7 among them. The check's script is not changed here.
+other line of the check passed, the top's signals up to M7 among them. Commit 198fca5 mends the check: such an edge
+now takes its side from the name and checks each pin within the instance's span, and an unknown side or instance
+fails. On the same layouts ``make check-targets-top`` then passed with all eight slice groups in order, and ``make
+check-targets-cases`` saw it fail on a copy of the top's DEF with ``slice_scan_in[0]`` moved off slice 0 (``FAIL
+pins north:u_slice_0 1 off, 1 unordered``).
 
 Not run: ``make check-levels``, which needs sign-off's reports, the IR cases and ``make memory-pins-slice``.
