@@ -133,8 +133,13 @@ grew with the spares and the clock trunk rule), and the top's whole sign-off on 
 at one pin (a slew of 0.390 ns at SS against 0.32 ns), while every other check that ended passed, the four
 constraint audits included (its routing check had not ended when this was written). Run feeds-1 mended that slew and
 the top Liberty's input hold; on its layouts the sign-off command's slack and electrical checks passed at the top,
-as did the project's own checks that were run there. Neither the record run nor the release run of release 1.2 has
-been made. CI (`.ci/run`, with an empty HOME) passed on commit 4d603d3, 13 passed and 0 failed in 1,245 s.
+as did the project's own checks that were run there. The record run clean-9 (`make signoff SIGNOFF_ARGS=--record`
+from a clean checkout of commit 4d603d3, build/ a link to an empty folder) was made on layouts that equal feeds-1's
+byte for byte: the slice gave SIGNOFF PASS with 28 checks, and at the top every sign-off check that had ended when
+this was written had passed (slack, electrical, DRC, LVS and 17 others), with its two constraint audits still
+running. Of the 17 own checks beside it, 16 passed and the listed depth-4 workload failed. The release run of
+release 1.2 has not been made. CI (`.ci/run`, with an empty HOME) passed on commit 4d603d3, 13 passed and 0 failed
+in 1,245 s.
 
 The RTL is frozen at commit efe3d81. Two changes followed, each with the report that asked for it: the reset
 synchronizer's test-mode bypass (commit 7535617) and the slice's port registers (commit 4f0b2f8, from the worst-path
