@@ -3,10 +3,10 @@ Zilina-LTR integration
 
 The router is delivered as two hardened levels. The slice ``ltr_slice`` is hardened once, and the top ``ltr_top``
 places it eight times as ``u_slice_0`` to ``u_slice_7``, in index order from west to east and unmirrored. The slice
-has 20,643 placed cells and the top 62,286 of its own, so the router has 227,430 placed cells in all (release 1.1,
-clean-7). The slice of run merge-1, with its spare cells, has 21,758. The top's ports and their behaviour are
-defined in the interface specification, and this document adds what a chip integrator needs to place, power and time
-the router. The slice's own ports are given as well, for readers of the slice's views.
+has 21,758 placed cells and the top 63,251 of its own, spare cells included, so the router has 237,315 placed cells
+in all (clean-9, the record run of release 1.2; release 1.1 had 20,643, 62,286 and 227,430). The top's ports and
+their behaviour are defined in the interface specification, and this document adds what a chip integrator needs to
+place, power and time the router. The slice's own ports are given as well, for readers of the slice's views.
 
 Measured figures name the run that made them. The runs are listed in the project's table of runs. Figures that rest
 on the memories' typical-only timing view are marked as estimates.
@@ -485,34 +485,37 @@ The static IR-drop limit of 3% of each net is shared between the levels, because
      - Run
    * - slice
      - 0.5%
-     - ``VDD`` 0.164%, ``VSS`` 0.247%
-     - clean-7, sign-off
+     - ``VDD`` 0.16%, ``VSS`` 0.24%
+     - clean-9, sign-off
    * - top
      - 2.5%
-     - ``VDD`` 2.21%, ``VSS`` 1.97%
-     - clean-7, sign-off
+     - ``VDD`` 1.91%, ``VSS`` 1.77%
+     - clean-9, sign-off
    * - both
      - 3%
-     - 2.46%
-     - clean-7, ``make check-targets``
+     - 2.14%
+     - clean-9, ``make check-targets``
 
 These drops are estimates, because each memory is taken at 3 mW with its typical view, and the decap cells have no
-Liberty view and are left out. In clean-7 the slice's sign-off run draws 62.57 mW. The top's run draws 525.88 mW on
-the workload at TT (500.57 mW of it in the eight slice copies, 25.3 mW in the top's own cells), counting each slice
-copy at the slice's own figure. Release 1.0 (clean-4) read 0.164% / 0.248% at the slice, 2.207% / 1.985% at the top
-and 524.8 mW. The project's own ``make check-ir-top`` feeds each copy's current in at the slice's supply pins and
-gives the top's cells a default activity. It is kept as a cross-check only (run top-power-1).
+Liberty view and are left out. In clean-9 the slice's sign-off run draws 62.58 mW. The top's run draws 525.59 mW on
+the workload at TT (500.63 mW of it in the eight slice copies), counting each slice copy at the slice's own figure.
+Release 1.1 (clean-7) read 0.164% / 0.247% at the slice, 2.21% / 1.97% at the top and 525.88 mW, and release 1.0
+(clean-4) read 0.164% / 0.248% at the slice, 2.207% / 1.985% at the top and 524.8 mW. The project's own ``make
+check-ir-top`` feeds each copy's current in at the slice's supply pins and gives the top's cells a default activity.
+It is kept as a cross-check only (run top-power-1).
 
 Bump phase
 ~~~~~~~~~~
 
 The top's figures above assume bumps of 16 um on a 44 um lattice centred on the top's outline, 15 columns by 6 rows
 of each net, the two nets' lattices half a pitch apart. On the chip the lattice can stand in any phase against each
-of the four copies, so the sign-off command's power and IR checks were also run with it moved by half a pitch
-(22 um) in x, in y and in both, at TT, at FF, which draws the most power, and at SS, whose supply is the lowest.
-Each net keeps 90 bumps in every case. Each slice copy counts with the slice's own power at the case's corner
-(61.56 mW at SS, 62.58 mW at TT and 64.62 mW at FF). The figures come from run merge-1, on the top with M9 straps
-every 5.4 um.
+of the four copies, so the sign-off command's power and IR checks were also run with it moved by half a pitch (22
+um) in x, in y and in both, at TT, at FF, which draws the most power, and at SS, whose supply is the lowest. Each
+net keeps 90 bumps in every case. Each slice copy counts with the slice's own power at the case's corner (61.56 mW
+at SS, 62.58 mW at TT and 64.62 mW at FF). The cases at FF and SS and the nominal case at TT were run on clean-9's
+layouts (the nominal case at TT is clean-9's own IR check, the others ``make ir-case-CASE`` in a build with the same
+layouts). The cases moved at TT come from run merge-1, whose top lacked the input hold buffers and the rule on the
+slice chain feeds, and were not run on clean-9's layouts. Both runs have M9 straps every 5.4 um.
 
 .. list-table::
    :header-rows: 1
@@ -544,51 +547,51 @@ every 5.4 um.
      - 1.69%
    * - none
      - FF
-     - 549.0 mW
+     - 548.9 mW
      - 1.63%
      - 1.51%
    * - x
      - FF
-     - 549.0 mW
+     - 548.9 mW
      - 1.51%
      - 1.46%
    * - y
      - FF
-     - 549.0 mW
+     - 548.9 mW
      - 1.63%
      - 1.50%
    * - x and y
      - FF
-     - 549.0 mW
+     - 548.9 mW
      - 1.51%
      - 1.44%
    * - none
      - SS
-     - 513.1 mW
+     - 513.0 mW
      - 2.31%
      - 2.15%
    * - x
      - SS
-     - 513.1 mW
+     - 513.0 mW
      - 2.15%
      - 2.08%
    * - y
      - SS
-     - 513.1 mW
+     - 513.0 mW
      - 2.31%
      - 2.13%
    * - x and y
      - SS
-     - 513.1 mW
+     - 513.0 mW
      - 2.15%
      - 2.05%
 
 The worst point is at a slice's supply pins in every case. At TT each net carries 750.9 mA, 8.34 mA a bump on
-average and up to 18.7 mA on the most loaded bump (6.7 mA at most at one feed point). At SS each net carries
-814.4 mA, 9.05 mA a bump on average and up to 20.4 mA. With M9 straps every 10.8 um, as in release 1.1, the nominal
-phase read 2.73% on ``VDD`` at SS, over the top's 2.5% (run ir-bumps-1), which is why the M9 pitch was halved.
-``make ir-configs`` writes each case's configuration from the committed one, and ``make ir-cases`` runs them one
-after the other, about 40 minutes each.
+average and up to 18.7 mA on the most loaded bump (6.7 mA at most at one feed point). At SS each net carries 814.4
+mA, 9.05 mA a bump on average and up to 20.4 mA (``make ir-currents-CASE``, run merge-1). With M9 straps every 10.8
+um, as in release 1.1, the nominal phase read 2.73% on ``VDD`` at SS, over the top's 2.5% (run ir-bumps-1), which is
+why the M9 pitch was halved. ``make ir-configs`` writes each case's configuration from the committed one, and ``make
+ir-cases`` runs them one after the other, about 40 minutes each.
 
 Layers
 ------
@@ -1017,12 +1020,10 @@ net does, and that at least 80% of their wire is drawn at it. The slice's LEF is
 Known limits
 ------------
 
-Release 1.1 (commit 6e37371) gives SIGNOFF PASS at both levels (clean-8). The changes of release 1.2 have been laid
-out together in run merge-1, whose slice passes every sign-off check but the record of release 1.1's figures. Run
-feeds-1 mended the two checks that the top missed there: the slew at one slice chain input (the feeds now keep the
-next track free) and the hold that the top's Liberty asked at 104 arcs beyond the clock's shortest insertion (now
-at least 8.1 ps under it at SS). Release 1.2's record run has not been made yet. The rows below stand in
-``signoff/pending`` with their figures.
+Release 1.1 (commit 6e37371) gives SIGNOFF PASS at both levels (clean-8). Release 1.2's record run clean-9 (commit
+4d603d3) gave SIGNOFF PASS at the slice. At the top 28 checks passed and the routing check crashed, out of memory
+on a machine that was running other jobs beside it, so release 1.2's top has no routing verdict yet, and its
+release run has not been made. The rows below stand in ``signoff/pending`` with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -1038,9 +1039,9 @@ at least 8.1 ps under it at SS). Release 1.2's record run has not been made yet.
      - 27 of 30 caught with ``--seed 2``, where the default draw catches 29 of 30
      - mutants-seed2-2
 
-The thinnest margins of merge-1 are the slice's hold at FF, +6.0 ps at its input registers in sign-off, and flat
-hold across the levels, +13 ps at FF. The input hold repair of feeds-1 took the top's setup at SS from +76.6 ps to
-+35.3 ps, at ``ing7_valid`` into ``u_ingress_7.ready_q``, where two delay cells lie on the setup path.
+The thinnest margins of clean-9 are the slice's hold at FF, +6.0 ps at its input registers in sign-off, and flat
+hold across the levels, +14 ps at FF. The input hold repair of run feeds-1 took the top's setup at SS from +76.6 ps
+to +35.3 ps, at ``ing7_valid`` into ``u_ingress_7.ready_q``, where two delay cells lie on the setup path.
 
 Timing figures that involve a memory and all IR-drop figures are estimates, because the memory has a typical view
 only. The top's timing models leave out the path exceptions that name an end point, here the delay bounds and hold

@@ -600,6 +600,17 @@ build folder of each run is under ``build/`` and is not committed, so the commit
      - 0 (router)
      - slice chain feeds at most 0.250 ns of slew (router, SS); top Liberty input hold margin at least +8.1 ps
      - `slice chain feeds and Liberty input hold <feeds-1.rst>`_
+   * - clean-9
+     - 4d603d3
+     - both
+     - record run from a clean checkout (``make signoff SIGNOFF_ARGS=--record``); slice SIGNOFF PASS, top SIGNOFF FAIL on a routing check that crashed out of memory, 28 checks passed
+     - +0.035 (slice), +0.035 (top)
+     - 0
+     - +0.006 (slice), +0.013 (top)
+     - 0
+     - 0 (sign-off DRC)
+     - 21,758 and 63,251 placed cells; power 62.58 / 525.59 mW; IR 0.24% / 1.91% (TT), 2.31% at most (SS)
+     - `record run of release 1.2 <clean-9.rst>`_
    * - clean-9-checks
      - layouts of 4d603d3 (clean-9), checks of 04276e9
      - both

@@ -20,18 +20,18 @@ ltr_slice,bench_updates_per_kcycle,72
 ltr_slice,bench_workload_end_ns,4945
 ltr_slice,bench_workload_hit_percent,44
 ltr_slice,bench_workload_start_ns,1609
-ltr_slice,cell_area_um2,3475.49
+ltr_slice,cell_area_um2,3574.96
 ltr_slice,core_area_um2,4778.04
 ltr_slice,die_area_um2,13104.6
 ltr_slice,excepted_endpoints,0
 ltr_slice,exceptions,1
-ltr_slice,hold_slack_ns,0.009115
+ltr_slice,hold_slack_ns,0.005961
 ltr_slice,period_ns,1.111
-ltr_slice,power_mw,62.5712
-ltr_slice,setup_slack_ns,0.044153
-ltr_slice,synth_cells,16229
+ltr_slice,power_mw,62.5786
+ltr_slice,setup_slack_ns,0.03506
+ltr_slice,synth_cells,16489
 ltr_slice,timed_endpoints,21638
-ltr_slice,wire_length_um,263277
+ltr_slice,wire_length_um,284606
 ltr_top,bench_capacity_hits,8192
 ltr_top,bench_capacity_hits_after_remove,6144
 ltr_top,bench_capacity_hits_after_replace,8192
@@ -53,17 +53,17 @@ ltr_top,bench_updates_per_kcycle,72
 ltr_top,bench_workload_end_ns,4945
 ltr_top,bench_workload_hit_percent,44
 ltr_top,bench_workload_start_ns,1609
-ltr_top,cell_area_um2,11285.9
+ltr_top,cell_area_um2,11437.8
 ltr_top,core_area_um2,167089
 ltr_top,die_area_um2,176924
 ltr_top,excepted_endpoints,5987
 ltr_top,exceptions,9
-ltr_top,hold_slack_ns,0.011673
+ltr_top,hold_slack_ns,0.013203
 ltr_top,max_delays_ns,1.111
 ltr_top,period_ns,1.111
-ltr_top,power_mw,525.877
-ltr_top,setup_slack_ns,0.042461
+ltr_top,power_mw,525.587
+ltr_top,setup_slack_ns,0.035349
 ltr_top,sustained_slots_per_kcycle,7999
 ltr_top,synth_cells,44531
-ltr_top,timed_endpoints,81340
-ltr_top,wire_length_um,1.05743e+06
+ltr_top,timed_endpoints,81412
+ltr_top,wire_length_um,1.08268e+06

@@ -18,7 +18,9 @@ The picture is the routed top of commit 34f0cb8, the layout that the record run 
 
 Every figure comes from the record run clean-7 of commit 34f0cb8 (`make signoff SIGNOFF_ARGS=--record` from a clean
 checkout, signoff 1.6d; the top's sign-off and the project's own checks run again in the same checkout and build on
-the same layouts, see Status) unless its row names another run. The runs are listed in [runs/](runs/README.rst).
+the same layouts, see Status) unless its row names another run. These are the figures of release 1.1, the release
+that is signed off. Release 1.2's record run clean-9 is compared with them in the next section. The runs are listed
+in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -77,42 +79,44 @@ command's slack check alone on release 1.0's layouts, rebuilt from a clean check
 | power on the workload, TT, slice / top | 62.53 / 524.8 mW | 62.57 / 525.88 mW |
 | IR drop, slice / top VDD / top VSS | 0.25% / 2.21% / 1.99% | 0.25% / 2.21% / 1.97% |
 
-## Release 1.2 work against release 1.1
+## Release 1.2 against release 1.1
 
 Release 1.2 makes the base layers ready for the chip's tape-out, so that later fixes can be metal-only: spare
 clusters at both levels, 44 scan chains of at most 1,469 flops with their own top pins, a capture procedure and the
-timing of `scan_en` and `test_mode` as signals, derated memory checks, a double-spacing rule on the clock trunks,
-M9 straps every 5.4 um for the IR drop with the bump lattice in any phase, and a comparison of each release's
-abstracts with release 1.1's. The figures below come from run merge-1 (the changes laid out together in the working
-build, commits 33d5976 and 1b27a16, see [runs/merge-1.rst](runs/merge-1.rst)), and the top's and the flat rows from
-run feeds-1 (double spacing on the slice chain feeds and the input hold repair for the top's Liberty, see
-[runs/feeds-1.rst](runs/feeds-1.rst)), not from a record run, and are replaced by release 1.2's record run when it is
+timing of `scan_en` and `test_mode` as signals, derated memory checks, a double-spacing rule on the clock trunks and
+the slice chain feeds, an input hold repair for the top's Liberty, M9 straps every 5.4 um for the IR drop with the
+bump lattice in any phase, and a comparison of each release's abstracts with release 1.1's. The 1.2 column comes
+from the record run clean-9 of commit 4d603d3 (see [runs/clean-9.rst](runs/clean-9.rst)), its own checks and the
+checks of run clean-9-checks on its layouts, unless a row names another run. The release run of 1.2 has not been
 made.
 
-| Figure | 1.1 (clean-7) | 1.2 work (merge-1; top and flat: feeds-1) |
+| Figure | 1.1 (clean-7) | 1.2 (clean-9) |
 |---|---|---|
 | slice setup, func SS / TT / FF, ps | +44.2 / +120.4 / +148.7 | +35.1 / +90.7 / +123.4 |
 | slice hold, func SS / TT / FF, ps | +34.1 / +20.7 / +9.1 | +8.0 / +10.2 / +6.0 |
-| slice setup, shift SS, ps | +2,711.2 | +2,702.1 |
+| slice setup, shift SS / TT / FF, ps | +2,711.2 / +2,787.4 / +2,815.7 | +2,702.1 / +2,757.7 / +2,790.4 |
 | worst memory pin, setup SS / hold FF, ps | +108 / +9.1 | +85.7 / +14.9 |
 | top setup, func SS / TT / FF, ps | +42.5 / +187.7 / +261.3 | +35.3 / +178.9 / +257.7 |
 | top hold, func SS / TT / FF, ps | +34.3 / +22.4 / +11.7 | +36.9 / +24.0 / +13.2 |
 | top setup, shift SS / TT / FF, ps | +351.1 / +592.4 / +709.0 | +435.5 / +649.5 / +765.7 |
 | top Liberty, least input hold margin under the clock's shortest insertion, SS / TT / FF, ps | +1.7 (SS) | +8.1 / +12.1 / +11.3 |
-| slew at the slice chain inputs, SS, router's timer | - | 0.250 ns at most (limit 0.32 ns) |
+| slew at the slice chain inputs, SS, router's timer | - | 0.250 ns at most (limit 0.32 ns, feeds-1) |
 | flat func, setup SS / hold SS / hold FF, ps | +34 / +35 / +11 | +45 / +37 / +14 |
 | flat shift, setup SS / hold FF, ps | +333 / +11 | +428 / +14 |
 | `core_clk` lead over `ring_clk` allowed in shift, FF | 0.25 ns | 0.242 ns |
 | spare cells, slice / top | none | 448 (47.6 um2, 1.3%) / 1,700 (171.7 um2, 1.3%) |
 | largest distance to a spare gate, slice / top | - | 15.9 um / 33.7 um (flops: 14.2 um / 296.6 um) |
 | scan chains, longest, time per load at 100 MHz | 8, 6,995 flops, 69.96 us | 44, 1,469 flops, 14.70 us |
-| `scan_en` slack in shift at the top, setup / hold, SS | not timed | +4,344 ps / +186.9 ps |
+| `scan_en` slack in shift at the top, setup / hold, SS | not timed | +4,383.7 ps / +183.2 ps |
 | capture mask when both clocks pulse together | not given | 89 flops |
-| IR drop of the top, VDD / VSS, nominal phase at TT; worst case | 2.21% / 1.97%; 2.73% (nominal phase, SS, run ir-bumps-1) | 1.91% / 1.77%; 2.31% (nominal phase, SS) |
-| IR drop with the bump lattice moved by half a pitch, worst, TT / FF / SS | 2.04% (x and y, TT, run ir-bumps-1); others not run | 1.91% / 1.63% / 2.31% (moved in y) |
-| IR drop, slice | 0.25% | 0.24% |
-| placed cells, slice | 20,643 | 21,758 |
-| power on the workload, TT, slice / top | 62.57 / 525.88 mW | 62.58 / 525.60 mW |
+| IR drop of the top, VDD / VSS, nominal phase: TT / FF / SS | 2.21% / 1.97% at TT; SS 2.73% (run ir-bumps-1) | 1.91% / 1.77%; 1.63% / 1.51%; 2.31% / 2.15% |
+| IR drop of the top, VDD, lattice moved by half a pitch in x / y / xy, SS | not run | 2.15% / 2.31% / 2.15% |
+| IR drop of the top, VDD, lattice moved in x / y / xy, FF | not run | 1.51% / 1.63% / 1.51% |
+| IR drop of the top, VDD, lattice moved in x / y / xy, TT | 2.04% (x and y, run ir-bumps-1) | not run on clean-9's layouts (1.91% at most in merge-1) |
+| IR drop, slice; both levels | 0.25%; 2.46% | 0.24%; 2.14% |
+| placed cells, slice / top / all | 20,643 / 62,286 / 227,430 | 21,758 / 63,251 / 237,315 |
+| power on the workload, TT, slice / top | 62.57 / 525.88 mW | 62.58 / 525.59 mW |
+| top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: the routing check crashed (out of memory, see Status); 28 checks passed |
 
 ## Status
 
@@ -134,12 +138,15 @@ at one pin (a slew of 0.390 ns at SS against 0.32 ns), while every other check t
 constraint audits included (its routing check had not ended when this was written). Run feeds-1 mended that slew and
 the top Liberty's input hold; on its layouts the sign-off command's slack and electrical checks passed at the top,
 as did the project's own checks that were run there. The record run clean-9 (`make signoff SIGNOFF_ARGS=--record`
-from a clean checkout of commit 4d603d3, build/ a link to an empty folder) was made on layouts that equal feeds-1's
-byte for byte: the slice gave SIGNOFF PASS with 28 checks, and at the top every sign-off check that had ended when
-this was written had passed (slack, electrical, DRC, LVS and 17 others), with its two constraint audits still
-running. Of the 17 own checks beside it, 16 passed and the listed depth-4 workload failed. The release run of
-release 1.2 has not been made. CI (`.ci/run`, with an empty HOME) passed on commit 4d603d3, 13 passed and 0 failed
-in 1,245 s.
+from a clean checkout of commit 4d603d3, build/ a link to an empty folder, 4 h 36 min) was made on layouts that
+equal feeds-1's byte for byte, and renewed runs/signoff.csv. The slice gave SIGNOFF PASS with 28 checks. The top
+gave SIGNOFF FAIL with 28 checks passed, the four constraint audits, DRC and LVS among them: its routing check ended
+with an error, because the out-of-memory killer ended one of its tiles while four IR cases ran beside it in another
+build, which was a fault of how the machine was loaded. That check was run again alone on the same layouts (see
+[runs/clean-9.rst](runs/clean-9.rst)). Of the project's own steps, the listed depth-4 workload failed, and
+check-targets failed on a fault of its own in reading the pin groups over the slices, which commit 198fca5 mends (it
+then passed on clean-9's build). The release run of release 1.2 has not been made. CI (`.ci/run`, with an empty
+HOME) passed on commit 4d603d3, 13 passed and 0 failed in 1,245 s.
 
 The RTL is frozen at commit efe3d81. Two changes followed, each with the report that asked for it: the reset
 synchronizer's test-mode bypass (commit 7535617) and the slice's port registers (commit 4f0b2f8, from the worst-path
@@ -185,7 +192,17 @@ Open, each listed with its figure in [signoff/pending](signoff/pending):
 - a second draw of mutants (`--seed 2`) at the top catches 27 of 30; the three survivors change nothing that the
   interface specification lets a test see
 
+Open for release 1.2, not in that file:
+- the top's routing check on clean-9's layouts: it crashed in the record run (out of memory, see Status) and has no
+  verdict yet; release 1.2 is signed off only when the release run gives SIGNOFF PASS at both levels
+- the release run of release 1.2 (`make signoff SIGNOFF_ARGS=--release` from a clean checkout of the commit that holds
+  clean-9's figures)
+- the IR cases with the bump lattice moved in x, y and xy at TT were not run on clean-9's layouts
+
 Weaknesses found and not mended:
+- the top's whole sign-off takes about four hours (14,289 s in clean-9), most of it in the two single-threaded
+  constraint audits and the routing check, whose tiles need about 12 GB each; nothing else that needs much memory may
+  run beside it
 - the input hold repair for the top's Liberty moves every input's hold budget by 15 ps, and put two delay cells on
   the setup path from `ing7_valid` to `u_ingress_7.ready_q`, which then holds 69 ps of hold at FF; the top's setup at
   SS fell from +76.6 to +35.3 ps there (run feeds-1)
