@@ -1021,8 +1021,8 @@ Known limits
 ------------
 
 Release 1.1 (commit 6e37371) gives SIGNOFF PASS at both levels (clean-8). Release 1.2's record run clean-9 (commit
-4d603d3) gave SIGNOFF PASS at the slice. At the top 28 checks passed and the routing check crashed, out of memory
-on a machine that was running other jobs beside it, so release 1.2's top has no routing verdict yet, and its
+4d603d3) gave SIGNOFF PASS at the slice. At the top 28 checks passed and the routing check crashed, out of memory on
+a machine that was running other jobs beside it. Run again alone on the same layouts, it passed. Release 1.2's
 release run has not been made. The rows below stand in ``signoff/pending`` with their figures.
 
 .. list-table::

@@ -603,7 +603,7 @@ build folder of each run is under ``build/`` and is not committed, so the commit
    * - clean-9
      - 4d603d3
      - both
-     - record run from a clean checkout (``make signoff SIGNOFF_ARGS=--record``); slice SIGNOFF PASS, top SIGNOFF FAIL on a routing check that crashed out of memory, 28 checks passed
+     - record run from a clean checkout (``make signoff SIGNOFF_ARGS=--record``); slice SIGNOFF PASS, top SIGNOFF FAIL on a routing check that crashed out of memory, 28 checks passed; the routing check alone then passed
      - +0.035 (slice), +0.035 (top)
      - 0
      - +0.006 (slice), +0.013 (top)

@@ -41,8 +41,14 @@ finding on the layout, and it is not a pass. Every other check of the top passed
 included (exceptions 13,892 s, clocks, constrained and sdc about 13,900 s, patience 3), as did DRC (4,088 s), LVS and
 the IR check (VDD 1.91%, VSS 1.77% at TT). The record check wrote the top's 35 figures to runs/signoff.csv.
 
-The routing check was then run alone on the same layouts (``signoff run signoff/ltr_top.toml --only routing --out
-build/signoff-try/routing-9``); its result is given below.
+The routing check was then run alone on the same layouts, with nothing else running beside it (``signoff run
+signoff/ltr_top.toml --only routing --out build/signoff-try/routing-9``, 1,619 s)::
+
+  PASS  routing      6 of 6 items passed, 1619 s
+          note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+So every check of the top's sign-off has passed on clean-9's layouts, in two runs. This is not a SIGNOFF PASS of one
+run, which the release run has to give.
 
 The failing step ``workload-depths`` is the listed depth-4 workload (6,858 tasks per 1,000 cycles against 7,950).
 The step ``targets`` failed in ``check-targets-top`` on the pin groups over the slices, a fault of the check that

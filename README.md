@@ -116,7 +116,7 @@ made.
 | IR drop, slice; both levels | 0.25%; 2.46% | 0.24%; 2.14% |
 | placed cells, slice / top / all | 20,643 / 62,286 / 227,430 | 21,758 / 63,251 / 237,315 |
 | power on the workload, TT, slice / top | 62.57 / 525.88 mW | 62.58 / 525.59 mW |
-| top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: the routing check crashed (out of memory, see Status); 28 checks passed |
+| top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: the routing check crashed (out of memory, see Status); 28 checks passed, and the routing check passed when run again alone |
 
 ## Status
 
@@ -142,7 +142,8 @@ from a clean checkout of commit 4d603d3, build/ a link to an empty folder, 4 h 3
 equal feeds-1's byte for byte, and renewed runs/signoff.csv. The slice gave SIGNOFF PASS with 28 checks. The top
 gave SIGNOFF FAIL with 28 checks passed, the four constraint audits, DRC and LVS among them: its routing check ended
 with an error, because the out-of-memory killer ended one of its tiles while four IR cases ran beside it in another
-build, which was a fault of how the machine was loaded. That check was run again alone on the same layouts (see
+build, which was a fault of how the machine was loaded. Run again alone on the same layouts, the routing check
+passed (1,619 s), so every check of the top has passed on clean-9's layouts, in two runs (see
 [runs/clean-9.rst](runs/clean-9.rst)). Of the project's own steps, the listed depth-4 workload failed, and
 check-targets failed on a fault of its own in reading the pin groups over the slices, which commit 198fca5 mends (it
 then passed on clean-9's build). The release run of release 1.2 has not been made. CI (`.ci/run`, with an empty
@@ -193,8 +194,8 @@ Open, each listed with its figure in [signoff/pending](signoff/pending):
   interface specification lets a test see
 
 Open for release 1.2, not in that file:
-- the top's routing check on clean-9's layouts: it crashed in the record run (out of memory, see Status) and has no
-  verdict yet; release 1.2 is signed off only when the release run gives SIGNOFF PASS at both levels
+- the top's SIGNOFF PASS in one run: in clean-9 its routing check crashed (out of memory, see Status) and passed when
+  run again alone; release 1.2 is signed off only when the release run gives SIGNOFF PASS at both levels
 - the release run of release 1.2 (`make signoff SIGNOFF_ARGS=--release` from a clean checkout of the commit that holds
   clean-9's figures)
 - the IR cases with the bump lattice moved in x, y and xy at TT were not run on clean-9's layouts
