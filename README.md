@@ -112,7 +112,7 @@ made.
 | IR drop of the top, VDD / VSS, nominal phase: TT / FF / SS | 2.21% / 1.97% at TT; SS 2.73% (run ir-bumps-1) | 1.91% / 1.77%; 1.63% / 1.51%; 2.31% / 2.15% |
 | IR drop of the top, VDD, lattice moved by half a pitch in x / y / xy, SS | not run | 2.15% / 2.31% / 2.15% |
 | IR drop of the top, VDD, lattice moved in x / y / xy, FF | not run | 1.51% / 1.63% / 1.51% |
-| IR drop of the top, VDD, lattice moved in x / y / xy, TT | 2.04% (x and y, run ir-bumps-1) | not run on clean-9's layouts (1.91% at most in merge-1) |
+| IR drop of the top, VDD, lattice moved in x / y / xy, TT | 2.04% (x and y, run ir-bumps-1) | 1.77% / 1.91% / 1.77% |
 | IR drop, slice; both levels | 0.25%; 2.46% | 0.24%; 2.14% |
 | placed cells, slice / top / all | 20,643 / 62,286 / 227,430 | 21,758 / 63,251 / 237,315 |
 | power on the workload, TT, slice / top | 62.57 / 525.88 mW | 62.58 / 525.59 mW |
@@ -198,7 +198,6 @@ Open for release 1.2, not in that file:
   run again alone; release 1.2 is signed off only when the release run gives SIGNOFF PASS at both levels
 - the release run of release 1.2 (`make signoff SIGNOFF_ARGS=--release` from a clean checkout of the commit that holds
   clean-9's figures)
-- the IR cases with the bump lattice moved in x, y and xy at TT were not run on clean-9's layouts
 
 Weaknesses found and not mended:
 - the top's whole sign-off takes about four hours (14,289 s in clean-9), most of it in the two single-threaded
