@@ -512,10 +512,9 @@ of each net, the two nets' lattices half a pitch apart. On the chip the lattice 
 of the four copies, so the sign-off command's power and IR checks were also run with it moved by half a pitch (22
 um) in x, in y and in both, at TT, at FF, which draws the most power, and at SS, whose supply is the lowest. Each
 net keeps 90 bumps in every case. Each slice copy counts with the slice's own power at the case's corner (61.56 mW
-at SS, 62.58 mW at TT and 64.62 mW at FF). The cases at FF and SS and the nominal case at TT were run on clean-9's
-layouts (the nominal case at TT is clean-9's own IR check, the others ``make ir-case-CASE`` in a build with the same
-layouts). The cases moved at TT come from run merge-1, whose top lacked the input hold buffers and the rule on the
-slice chain feeds, and were not run on clean-9's layouts. Both runs have M9 straps every 5.4 um.
+at SS, 62.58 mW at TT and 64.62 mW at FF). Every case was run on clean-9's layouts: the nominal case at TT is
+clean-9's own IR check, and the others ran as ``make ir-case-CASE`` in a build with the same layouts. The top has M9
+straps every 5.4 um.
 
 .. list-table::
    :header-rows: 1
