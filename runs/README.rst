@@ -623,3 +623,14 @@ build folder of each run is under ``build/`` and is not committed, so the commit
      - hand-off reports as clean-9's; ``make check-targets-top`` fails on the order of the scan pins over the
        slices, a fault of the check
      - `own checks on clean-9's layouts <clean-9-checks.rst>`_
+   * - clean-10
+     - 0724799
+     - both
+     - release run from a clean checkout (``make signoff SIGNOFF_ARGS=--release``), signoff 1.6d; slice and top SIGNOFF PASS under the release bars, every recorded figure equal to clean-9's; layouts byte-identical to clean-9's
+     - +0.035 (slice), +0.035 (top)
+     - 0
+     - +0.006 (slice), +0.013 (top)
+     - 0
+     - 0 (sign-off DRC)
+     - 21,758 and 63,251 placed cells; power 62.58 / 525.59 mW; IR 0.24% / 1.91% (TT); release 1.2
+     - `release run of release 1.2 <clean-10.rst>`_
