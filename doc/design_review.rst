@@ -266,4 +266,5 @@ target is at risk or a fault could pass verification unseen. A covering run that
      - The integration notes still gave release 1.0's cell counts and margins that release 1.1 had removed.
      - medium
      - Every figure in the integration notes names its run.
-     - the record run of release 1.2 (planned)
+     - the record run clean-9 of release 1.2 and run clean-9-checks, whose figures the integration notes give with
+       their run names; release run clean-10

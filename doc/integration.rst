@@ -4,7 +4,8 @@ Zilina-LTR integration
 The router is delivered as two hardened levels. The slice ``ltr_slice`` is hardened once, and the top ``ltr_top``
 places it eight times as ``u_slice_0`` to ``u_slice_7``, in index order from west to east and unmirrored. The slice
 has 21,758 placed cells and the top 63,251 of its own, spare cells included, so the router has 237,315 placed cells
-in all (clean-9, the record run of release 1.2; release 1.1 had 20,643, 62,286 and 227,430). The top's ports and
+in all (clean-9, the record run of release 1.2, and clean-10, its release run; release 1.1 had 20,643, 62,286 and
+227,430). The top's ports and
 their behaviour are defined in the interface specification, and this document adds what a chip integrator needs to
 place, power and time the router. The slice's own ports are given as well, for readers of the slice's views.
 
@@ -1019,10 +1020,9 @@ net does, and that at least 80% of their wire is drawn at it. The slice's LEF is
 Known limits
 ------------
 
-Release 1.1 (commit 6e37371) gives SIGNOFF PASS at both levels (clean-8). Release 1.2's record run clean-9 (commit
-4d603d3) gave SIGNOFF PASS at the slice. At the top 28 checks passed and the routing check crashed, out of memory on
-a machine that was running other jobs beside it. Run again alone on the same layouts, it passed. Release 1.2's
-release run has not been made. The rows below stand in ``signoff/pending`` with their figures.
+Release 1.1 (commit 6e37371) gives SIGNOFF PASS at both levels (clean-8). Release 1.2 (commit 0724799) gives SIGNOFF
+PASS at both levels under the release bars (clean-10), on layouts byte-identical to those of its record run clean-9.
+The rows below stand in ``signoff/pending`` with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -1037,6 +1037,10 @@ release run has not been made. The rows below stand in ``signoff/pending`` with 
    * - second draw of mutants at the top
      - 27 of 30 caught with ``--seed 2``, where the default draw catches 29 of 30
      - mutants-seed2-2
+   * - planned cell counts of the locked limits
+     - 54,000 for the slice and 32,000 for the top, twice the statement of work's 27,000 and 16,000, kept unchanged;
+       the slice synthesizes to 16,489 cells and the top to 44,531
+     - clean-10
 
 The thinnest margins of clean-9 are the slice's hold at FF, +6.0 ps at its input registers in sign-off, and flat
 hold across the levels, +14 ps at FF. The input hold repair of run feeds-1 took the top's setup at SS from +76.6 ps

@@ -6,50 +6,50 @@ that slice's part of the region directory, and dispatches the record to the engi
 region's hash-home engine on a miss. A migration-update channel keeps the directory current, and a register ring on
 its own clock holds the hash masks, queue thresholds and error counters. The block is hardened on ASAP7 at 900 MHz in
 two levels, the slice `ltr_slice`, hardened once and placed eight times, and the top `ltr_top`. Routed, it holds
-227,430 placed cells (62,286 in the top and 20,643 in each slice) and 80 `fakeram_256x64` macros
-(clean-7, commit 34f0cb8).
+237,315 placed cells (63,251 in the top and 21,758 in each slice) and 80 `fakeram_256x64` macros
+(clean-10, commit 0724799, release 1.2).
 
 ![Routed top level: eight slices in a row around the central logic region, south strip below](doc/images/top.png)
 
-The picture is the routed top of commit 34f0cb8, the layout that the record run clean-7 judged, drawn by OpenROAD in
-`make gds-top` and reduced by `make pictures`.
+The picture is the routed top of commit 0724799, the layout that the release run clean-10 judged, drawn by OpenROAD
+in `make gds-top` and reduced by `make pictures`.
 
 ## Targets and results
 
-Every figure comes from the record run clean-7 of commit 34f0cb8 (`make signoff SIGNOFF_ARGS=--record` from a clean
-checkout, signoff 1.6d; the top's sign-off and the project's own checks run again in the same checkout and build on
-the same layouts, see Status) unless its row names another run. These are the figures of release 1.1, the release
-that is signed off. Release 1.2's record run clean-9 is compared with them in the next section. The runs are listed
-in [runs/](runs/README.rst).
+Every figure comes from the release run clean-10 of commit 0724799 (`make signoff SIGNOFF_ARGS=--release` from a
+clean checkout, build/ a link to an empty folder, signoff 1.6d) unless its row names another run. These are the
+figures of release 1.2, the release that is signed off. Its layouts are byte-identical to those of the record run
+clean-9 (commit 4d603d3), whose figures runs/signoff.csv holds, and the record check found every one of them equal.
+The runs are listed in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | slice +0.044 ns; top +0.042 ns | clean-7, 34f0cb8 |
-| hold at FF, func and shift | slack >= 0 | slice +0.009 ns; top +0.012 ns | clean-7, 34f0cb8 |
-| flat timing across the levels | slack >= 0 | func: setup +0.034 ns and hold +0.035 ns (SS), hold +0.011 ns (FF); shift: setup +0.333 ns (SS), hold +0.011 ns (FF) | clean-7, `make check-targets` |
-| scan link through the lockup latch, shift | slack >= 0 | setup +5.175 ns, hold +4.649 ns (SS); hold +4.790 ns (FF) | clean-7, `make flat-timing` |
-| top inputs without a driving cell | hold slack >= 0 at SS, TT, FF, func and shift | least +30.0 ps (`ring_in_flit[10]`, FF); ingress +33.7 ps | clean-7, `make check-input-hold` |
-| top Liberty, input hold | at most the clock's insertion delay | least margin 1.7 ps (`ing4_valid`, SS) | clean-7, `make check-liberty-input-hold` |
-| idle latency, ingress pin to dispatch pin | at most 13 cycles | 10 cycles | clean-7, 34f0cb8 |
-| sustained slots per 1,000 cycles | at least 7,950 | 7,855 tasks + 2 x 72 updates = 7,999 | clean-7, 34f0cb8 |
-| updates per 1,000 cycles in the workload | at least 64 | 72 | clean-7, 34f0cb8 |
-| power on the workload, TT | none given | slice 62.57 mW; top 525.88 mW with the eight slices (8 x 62.57 mW) and 25.3 mW in its own cells | clean-7, 34f0cb8 |
-| static IR drop | 0.5% slice + 2.5% top, 3% in all | slice 0.25%; top VDD 2.21%, VSS 1.97%; sum 2.46% | clean-7, 34f0cb8 |
-| die area | slice at most 13,120 um2, top at most 177,000 um2 | slice 61.13 x 214.38 um = 13,105 um2; top 665.93 x 265.68 um = 176,923 um2 | clean-7, 34f0cb8 |
-| withdrawn shape `fakeram_256x128` | none | none in any netlist | clean-7, `make check-shape` |
-| macros | 80 `fakeram_256x64` | 10 per slice, 80 | clean-7, 34f0cb8 |
-| slice utilization outside the macros | 54% at the start | 54.0% at the floorplan, 61.1% routed | clean-7, `make check-targets` |
-| top outline | about 2.5:1 | 665.9 x 265.7 um, 2.51:1 | clean-7, `make check-targets` |
-| channels between slices | at most 12 um | 11.88 um | clean-7, `make check-targets` |
-| layers | slice M1-M6, top M1-M7, M8-M9 power | slice signals up to M6, top up to M7 | clean-7, `make check-targets` |
-| SLVT share of cells | at most 32% | slice 15.8%, top 9.4% | clean-7, `make check-targets` |
-| decap cells | none given | slice 1,177 cells, 168 um2, 2.5 pF; top 9,433 cells, 1,619 um2, 25 pF | clean-7, 34f0cb8 |
-| coverage at the top | at least 90% | lines 98.2%, branches 97.8% | clean-7, 34f0cb8 |
-| mutants caught | at least 85% | slice 96.7%, top 96.7% (first draw) | clean-7, 34f0cb8 |
-| slice cells | estimate 27,000 | 16,229 synthesized, 20,643 placed | clean-7, 34f0cb8 |
-| top cells | estimate 16,000 | 44,539 synthesized, 62,286 placed | clean-7, 34f0cb8 |
-| placed cells, all levels | about 232,000 | 62,286 + 8 x 20,643 = 227,430 | clean-7, 34f0cb8 |
-| sign-off verdict | SIGNOFF PASS | slice SIGNOFF PASS (29 checks) and top SIGNOFF PASS (30 checks) under the release bars, every recorded figure equal to clean-7's | clean-8, 6e37371 (release 1.1) |
+| core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | slice +0.035 ns; top +0.035 ns | clean-10, 0724799 |
+| hold at FF, func and shift | slack >= 0 | slice +0.006 ns; top +0.013 ns | clean-10, 0724799 |
+| flat timing across the levels | slack >= 0 | func: setup +0.045 ns and hold +0.037 ns (SS), hold +0.014 ns (FF); shift: setup +0.428 ns (SS), hold +0.014 ns (FF) | clean-10, `make check-targets` |
+| scan link through the lockup latch, shift | slack >= 0 | setup +5.140 ns, hold +4.683 ns (SS); hold +4.783 ns (FF) | clean-10, `make check-targets` |
+| top inputs without a driving cell | hold slack >= 0 at SS, TT, FF, func and shift | least +37.1 ps (`ing2_task[24]`, FF) | clean-10, `make check-input-hold` |
+| top Liberty, input hold | at most the clock's insertion delay | least margin 8.1 ps (`disp16_credit`, SS), 12.1 ps (TT), 11.3 ps (FF) | clean-10, `make check-liberty-input-hold` |
+| idle latency, ingress pin to dispatch pin | at most 13 cycles | 10 cycles | clean-10, 0724799 |
+| sustained slots per 1,000 cycles | at least 7,950 | 7,855 tasks + 2 x 72 updates = 7,999 | clean-10, 0724799 |
+| updates per 1,000 cycles in the workload | at least 64 | 72 | clean-10, 0724799 |
+| power on the workload, TT | none given | slice 62.58 mW; top 525.59 mW with the eight slices (8 x 62.58 mW) and 25.0 mW in its own cells | clean-10, 0724799 |
+| static IR drop | 0.5% slice + 2.5% top, 3% in all | slice 0.24%; top VDD 1.91%, VSS 1.77% at TT; sum 2.14%; with the bump lattice moved by half a pitch in x, y or both, at SS, TT and FF, the top's worst is 2.31% (VDD, SS) | clean-10, 0724799; the moved and SS/FF cases on clean-9's layouts (runs/clean-9.rst) |
+| die area | slice at most 13,120 um2, top at most 177,000 um2 | slice 61.13 x 214.38 um = 13,105 um2; top 665.93 x 265.68 um = 176,923 um2 | clean-10, 0724799 |
+| withdrawn shape `fakeram_256x128` | none | none in any netlist | clean-10, `make check-shape` |
+| macros | 80 `fakeram_256x64` | 10 per slice, 80 | clean-10, 0724799 |
+| slice utilization outside the macros | 54% at the start | 54.3% at the floorplan, 62.8% routed | clean-10, `make check-targets` |
+| top outline | about 2.5:1 | 665.9 x 265.7 um, 2.51:1 | clean-10, `make check-targets` |
+| channels between slices | at most 12 um | 11.88 um | clean-10, `make check-targets` |
+| layers | slice M1-M6, top M1-M7, M8-M9 power | slice signals up to M6, top up to M7 | clean-10, `make check-targets` |
+| SLVT share of cells | at most 32% | slice 16.2%, top 9.0% | clean-10, `make check-targets` |
+| decap cells | none given | slice 1,222 cells, 169 um2, 2.5 pF; top 9,758 cells, 1,627 um2, 25 pF | clean-10, 0724799 |
+| coverage at the top | at least 90% | lines 98.2%, branches 97.8% | clean-10, 0724799 |
+| mutants caught | at least 85% | slice 96.7%, top 96.7% (first draw) | clean-10, 0724799 |
+| slice cells | estimate 27,000 | 16,489 synthesized, 21,758 placed | clean-10, 0724799 |
+| top cells | estimate 16,000 | 44,531 synthesized, 63,251 placed | clean-10, 0724799 |
+| placed cells, all levels | about 232,000 | 63,251 + 8 x 21,758 = 237,315 | clean-10, 0724799 |
+| sign-off verdict | SIGNOFF PASS | slice SIGNOFF PASS (29 checks) and top SIGNOFF PASS (30 checks) under the release bars, every recorded figure equal to clean-9's | clean-10, 0724799 (release 1.2) |
 
 ## Release 1.1 against release 1.0
 
@@ -87,8 +87,8 @@ timing of `scan_en` and `test_mode` as signals, derated memory checks, a double-
 the slice chain feeds, an input hold repair for the top's Liberty, M9 straps every 5.4 um for the IR drop with the
 bump lattice in any phase, and a comparison of each release's abstracts with release 1.1's. The 1.2 column comes
 from the record run clean-9 of commit 4d603d3 (see [runs/clean-9.rst](runs/clean-9.rst)), its own checks and the
-checks of run clean-9-checks on its layouts, unless a row names another run. The release run of 1.2 has not been
-made.
+checks of run clean-9-checks on its layouts, unless a row names another run. The release run clean-10 of commit
+0724799 rebuilt the same layouts byte for byte and gave SIGNOFF PASS at both levels.
 
 | Figure | 1.1 (clean-7) | 1.2 (clean-9) |
 |---|---|---|
@@ -116,7 +116,7 @@ made.
 | IR drop, slice; both levels | 0.25%; 2.46% | 0.24%; 2.14% |
 | placed cells, slice / top / all | 20,643 / 62,286 / 227,430 | 21,758 / 63,251 / 237,315 |
 | power on the workload, TT, slice / top | 62.57 / 525.88 mW | 62.58 / 525.59 mW |
-| top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: the routing check crashed (out of memory, see Status); 28 checks passed, and the routing check passed when run again alone |
+| top sign-off verdict | SIGNOFF PASS | clean-9: SIGNOFF FAIL, the routing check crashed (out of memory, see Status), 28 checks passed, and the routing check passed when run again alone; clean-10 (release run): SIGNOFF PASS, 30 checks |
 
 ## Status
 
@@ -131,23 +131,21 @@ run again in the same build, see [runs/make-signoff.rst](runs/make-signoff.rst))
 the top's sign-off took 11,614 s; 16 of its 17 steps passed, and the one failing step is the listed depth-4
 workload. CI (`.ci/run`, with an empty HOME) passed on commit 6e37371, 13 passed and 0 failed in 1,010 s.
 
-Release 1.2 is not signed off yet. Its changes have landed and were laid out together in run merge-1: the slice
-passed every sign-off check but the record check, which still holds release 1.1's figures (cell area and wire length
-grew with the spares and the clock trunk rule), and the top's whole sign-off on merge-1a failed its electrical check
-at one pin (a slew of 0.390 ns at SS against 0.32 ns), while every other check that ended passed, the four
-constraint audits included (its routing check had not ended when this was written). Run feeds-1 mended that slew and
-the top Liberty's input hold; on its layouts the sign-off command's slack and electrical checks passed at the top,
-as did the project's own checks that were run there. The record run clean-9 (`make signoff SIGNOFF_ARGS=--record`
-from a clean checkout of commit 4d603d3, build/ a link to an empty folder, 4 h 36 min) was made on layouts that
-equal feeds-1's byte for byte, and renewed runs/signoff.csv. The slice gave SIGNOFF PASS with 28 checks. The top
-gave SIGNOFF FAIL with 28 checks passed, the four constraint audits, DRC and LVS among them: its routing check ended
-with an error, because the out-of-memory killer ended one of its tiles while four IR cases ran beside it in another
-build, which was a fault of how the machine was loaded. Run again alone on the same layouts, the routing check
-passed (1,619 s), so every check of the top has passed on clean-9's layouts, in two runs (see
-[runs/clean-9.rst](runs/clean-9.rst)). Of the project's own steps, the listed depth-4 workload failed, and
-check-targets failed on a fault of its own in reading the pin groups over the slices, which commit 198fca5 mends (it
-then passed on clean-9's build). The release run of release 1.2 has not been made. CI (`.ci/run`, with an empty
-HOME) passed on commit 4d603d3, 13 passed and 0 failed in 1,245 s.
+Release 1.2 is commit 0724799. `make signoff SIGNOFF_ARGS=--release` from a clean checkout of it (clean-10, build/ a
+link to an empty folder, signoff 1.6d, nothing else running on the machine) gave SIGNOFF PASS at both levels under
+the release bars: the slice with 29 checks, the top with 30, and the record check at each level (35 and 37 items)
+found every figure equal to runs/signoff.csv, which holds the figures of the record run clean-9 (commit 4d603d3). The
+run took 3 h 59 min, of which the top's sign-off took 12,186 s; 23 of the project's 24 steps passed, and the one
+failing step is the listed depth-4 workload. Every DEF of both levels has the same sha256 in clean-9 and clean-10
+(see [runs/clean-10.rst](runs/clean-10.rst)).
+
+The record run clean-9 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 4d603d3, 4 h 36 min)
+renewed runs/signoff.csv. Its slice gave SIGNOFF PASS with 28 checks; its top gave SIGNOFF FAIL with 28 checks passed,
+because the out-of-memory killer ended one of the routing check's tiles while four IR cases ran beside it in another
+build, a fault of how the machine was loaded. Run again alone on the same layouts, the routing check passed (1,619 s,
+see [runs/clean-9.rst](runs/clean-9.rst)). In clean-9, check-targets also failed on a fault of its own in reading
+the pin groups over the slices, which commit 198fca5 mends; it passed in clean-10. CI (`.ci/run`, with an empty HOME)
+passed on commit 4d603d3, 13 passed and 0 failed in 1,245 s.
 
 The RTL is frozen at commit efe3d81. Two changes followed, each with the report that asked for it: the reset
 synchronizer's test-mode bypass (commit 7535617) and the slice's port registers (commit 4f0b2f8, from the worst-path
@@ -159,7 +157,7 @@ Closed:
 - the two Murphi models of the directory (`make model`), each seen to fail on a broken copy
 - both levels synthesized at full size with 80 `fakeram_256x64` in all and no `fakeram_256x128`
 - both levels laid out to GDS from a clean checkout by `make signoff`, with SIGNOFF PASS at both levels under the
-  release bars (clean-8, release 1.1)
+  release bars (clean-8, release 1.1; clean-10, release 1.2)
 - the slice's inputs each drive one register or one gate (specification, section RTL freeze, run slice-ports-1)
 - `core_clk` enters the top on the south edge at the centre of the central region (run clock-entry-1)
 - every input of the top meets hold without a driving cell, checked in `make signoff`, and the top's Liberty asks
@@ -173,6 +171,7 @@ Closed:
 - hold repair fixed at its cause (runs hold-1 and hold-2), and the routed repair aimed at +20 ps setup and, at the
   top, +5 ps hold in sign-off
 
+Closed in release 1.2 (clean-10, commit 0724799):
 - spare clusters at both levels with their check and hand-off lists, the metal-only change procedure in the
   integration notes (run spares-1)
 - 44 scan chains of at most 1,469 flops, each slice chain between top pins of its own on the north edge, traced and
@@ -192,17 +191,13 @@ Open, each listed with its figure in [signoff/pending](signoff/pending):
   The planned depth of 8 gives 7,990 slots and has no goal
 - a second draw of mutants (`--seed 2`) at the top catches 27 of 30; the three survivors change nothing that the
   interface specification lets a test see
-
-Open for release 1.2, not in that file:
-- the top's SIGNOFF PASS in one run: in clean-9 its routing check crashed (out of memory, see Status) and passed when
-  run again alone; release 1.2 is signed off only when the release run gives SIGNOFF PASS at both levels
-- the release run of release 1.2 (`make signoff SIGNOFF_ARGS=--release` from a clean checkout of the commit that holds
-  clean-9's figures)
+- the locked limits' planned cell counts, 54,000 for the slice and 32,000 for the top, twice the statement of work's
+  estimates of 27,000 and 16,000, kept unchanged because the limits are locked
 
 Weaknesses found and not mended:
-- the top's whole sign-off takes about four hours (14,289 s in clean-9), most of it in the two single-threaded
-  constraint audits and the routing check, whose tiles need about 12 GB each; nothing else that needs much memory may
-  run beside it
+- the top's whole sign-off takes three to four hours (14,289 s in clean-9, 12,186 s in clean-10), most of it in the
+  two single-threaded constraint audits and the routing check, whose tiles need about 12 GB each; nothing else that
+  needs much memory may run beside it
 - the input hold repair for the top's Liberty moves every input's hold budget by 15 ps, and put two delay cells on
   the setup path from `ing7_valid` to `u_ingress_7.ready_q`, which then holds 69 ps of hold at FF; the top's setup at
   SS fell from +76.6 to +35.3 ps there (run feeds-1)
@@ -231,8 +226,8 @@ Weaknesses found and not mended:
 - timing figures that involve a memory, and the IR-drop figures, rest on the memory's typical-only view and are
   estimates
 - the specification's planned cell counts: the locked limits give 54,000 for the slice and 32,000 for the top, twice
-  the statement of work's estimates of 27,000 and 16,000; the slice synthesizes to 16,229 cells and the top to
-  44,539 (the 12-entry ingress buffers)
+  the statement of work's estimates of 27,000 and 16,000; the slice synthesizes to 16,489 cells and the top to
+  44,531 (the 12-entry ingress buffers; clean-10)
 
 ## Documents
 
