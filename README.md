@@ -95,10 +95,12 @@ checks of run clean-9-checks on its layouts, unless a row names another run. The
 | slice setup, func SS / TT / FF, ps | +44.2 / +120.4 / +148.7 | +35.1 / +90.7 / +123.4 |
 | slice hold, func SS / TT / FF, ps | +34.1 / +20.7 / +9.1 | +8.0 / +10.2 / +6.0 |
 | slice setup, shift SS / TT / FF, ps | +2,711.2 / +2,787.4 / +2,815.7 | +2,702.1 / +2,757.7 / +2,790.4 |
+| slice hold, shift SS / TT / FF, ps | +34.1 / +20.7 / +9.1 | +8.0 / +10.2 / +6.0 |
 | worst memory pin, setup SS / hold FF, ps | +108 / +9.1 | +85.7 / +14.9 |
 | top setup, func SS / TT / FF, ps | +42.5 / +187.7 / +261.3 | +35.3 / +178.9 / +257.7 |
 | top hold, func SS / TT / FF, ps | +34.3 / +22.4 / +11.7 | +36.9 / +24.0 / +13.2 |
 | top setup, shift SS / TT / FF, ps | +351.1 / +592.4 / +709.0 | +435.5 / +649.5 / +765.7 |
+| top hold, shift SS / TT / FF, ps | +34.3 / +22.4 / +11.7 | +36.9 / +24.0 / +13.2 |
 | top Liberty, least input hold margin under the clock's shortest insertion, SS / TT / FF, ps | +1.7 (SS) | +8.1 / +12.1 / +11.3 |
 | slew at the slice chain inputs, SS, router's timer | - | 0.250 ns at most (limit 0.32 ns, feeds-1) |
 | flat func, setup SS / hold SS / hold FF, ps | +34 / +35 / +11 | +45 / +37 / +14 |
