@@ -147,7 +147,8 @@ because the out-of-memory killer ended one of the routing check's tiles while fo
 build, a fault of how the machine was loaded. Run again alone on the same layouts, the routing check passed (1,619 s,
 see [runs/clean-9.rst](runs/clean-9.rst)). In clean-9, check-targets also failed on a fault of its own in reading
 the pin groups over the slices, which commit 198fca5 mends; it passed in clean-10. CI (`.ci/run`, with an empty HOME)
-passed on commit 4d603d3, 13 passed and 0 failed in 1,245 s.
+passed on commit 4d603d3, 13 passed and 0 failed in 1,245 s, and on commit 3db930f, which records clean-10, 13 passed
+and 0 failed in 1,016 s.
 
 The RTL is frozen at commit efe3d81. Two changes followed, each with the report that asked for it: the reset
 synchronizer's test-mode bypass (commit 7535617) and the slice's port registers (commit 4f0b2f8, from the worst-path
