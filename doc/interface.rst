@@ -41,24 +41,25 @@ Reset of the core domain alone
   masks return to their reset values, the slice registers return to their reset values and all error counters are
   cleared. ``ing<i>_ready`` and ``mig_ready`` are low from the cycle after ``core_rst_n`` falls until the
   initialization walk has finished, which takes 256 ``core_clk`` cycles after the internal reset is released (at most
-  265 cycles after ``core_rst_n`` rises). The core reset reaches the slices through two registers, so
-  ``disp<e>_valid`` is low from the fourth rising edge of ``core_clk`` after ``core_rst_n`` falls until the end of
-  the reset. An engine must ignore ``disp<e>_valid`` while ``core_rst_n`` is low. The dispatch credit counters
-  reload to their initial count, so the engines' receive buffers and credit logic must be reset by the same
+  265 cycles after ``core_rst_n`` rises). The core reset reaches the slices through two registers, so an engine
+  samples ``disp<e>_valid`` low at the fourth rising edge of ``core_clk`` after ``core_rst_n`` falls and at every
+  later edge of the reset. An engine must ignore ``disp<e>_valid`` while ``core_rst_n`` is low. The dispatch credit
+  counters reload to their initial count, so the engines' receive buffers and credit logic must be reset by the same
   ``core_rst_n``, with both ends starting empty. A register access that is pending on the ring side when the core
-  reset arrives is answered with the status ``error``, and a request that arrives while the core domain is in reset
-  is answered with ``retry``. The ring side sees the core reset through a two-stage synchronizer, so a request that
+  reset arrives is answered with the status ``error``, and a request that arrives while the core domain is in reset is
+  answered with ``retry``. The ring side sees the core reset through a two-stage synchronizer, so a request that
   arrives up to three ``ring_clk`` cycles after ``core_rst_n`` falls can be taken and then answered with ``error``,
   and ``retry`` can still be answered up to three ``ring_clk`` cycles after ``core_rst_n`` rises.
 
 Reset of the ring domain alone
-  The ring node drops any flit that it holds and outputs no flit while in reset. ``ring_out_valid`` is low. The
-  ring reset is released through a two-stage synchronizer, so the ring node takes its first flit at the third rising
-  edge of ``ring_clk`` after ``ring_rst_n`` rises, and a flit that arrives earlier is dropped. That edge is the end
-  of the ring reset at the port. If the
-  core side is running an access for the ring side when the ring reset arrives, the access is completed on the core
-  side (a write takes effect) and its response is discarded. A request that has not yet reached the core side when
-  the ring reset arrives is never performed. Software must therefore treat an access that was pending across a ring
+  From the first rising edge of ``ring_clk`` after ``ring_rst_n`` falls until the end of the ring reset, the ring node
+  outputs no flit (``ring_out_valid`` is low) and drops every flit that arrives. A flit that it sent before that edge
+  is still seen at it. The ring reset is released through a two-stage synchronizer, so the ring node takes its first
+  flit at the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises, and a flit that arrives earlier is
+  dropped. That edge is the end of the ring reset at the port. If the core side is running an access for the ring side
+  when the ring reset arrives, the access is completed on the core side (a write takes effect) and its response is
+  discarded. A request that the ring side has not raised to the core side before that edge is never performed. One
+  raised before it may still be performed. Software must therefore treat an access that was pending across a ring
   reset as done or not done. The core domain and its traffic are not affected.
 
 No port accepts a transfer while the logic behind it is in reset or while the directory initializes.
@@ -238,7 +239,7 @@ The directory port of a slice serves migration reads and writes ahead of lookups
 of every update for R that was accepted at ``mig_update`` at least 48 ``core_clk`` cycles before the task was
 accepted at its ingress port. It sees no update that is accepted after the task leaves its dispatch port. Between
 those two points a task may see the directory before or after the update. The bound of 48 cycles holds when no more
-than two other updates are waiting at the migration port.
+than two other updates, for any slice, were accepted in the 48 cycles before it.
 
 Register ring
 -------------
@@ -297,14 +298,16 @@ The ring has no flow control. Every flit that arrives is passed on, answered or 
 A request with ``hops`` at 0 is for this router. It is taken off the ring, and its response is sent later with the
 same tag and address, with ``hops`` at 0. A request with ``hops`` above 0 is passed on with ``hops`` one lower.
 Responses and flits of kind 3 are passed on unchanged. A flit that is passed on leaves one ``ring_clk`` cycle after it
-arrives. A response leaves in the first cycle in which no flit is being passed on. Outside a ring reset,
-``ring_out_flit`` holds the last flit sent while ``ring_out_valid`` is low. From the start of a ring reset until the
-first flit after it, its value is undefined.
+arrives. A response leaves in the first cycle in which no flit is passed on and no ``retry`` is sent. Outside a ring
+reset, ``ring_out_flit`` holds the last flit sent while ``ring_out_valid`` is low. From the start of a ring reset
+until the first flit after it, its value is undefined.
 
 The router holds one access at a time. A request that arrives while an access is pending is answered with ``retry``,
-and so is a request that arrives while the core domain is in reset. A request to an address that holds no register is
-answered with ``no such register`` (status 3), and a write to it has no effect. A read response of a write request
-carries the write data.
+and so is a request that arrives while the core domain is in reset. A request that arrives while a response waits is
+answered with ``retry``, and one that arrives at the edge at which the response leaves is taken. A request to an
+address that holds no register is answered with ``no such register`` (status 3), and a write to it has no effect. A
+read response of a write request carries the write data. The data field of a ``retry``, ``error`` or ``no such
+register`` response carries no meaning.
 
 Register map
 ------------
@@ -337,12 +340,13 @@ Top registers (unit 0)
      - ``MASK_COMMIT``
      - W
      -
-     - writing 1 to bit 0 starts a mask change
+     - writing 1 to bit 0 starts a mask change, reads 0
    * - 0x07
      - ``STATUS``
      - R
      - 0
-     - bit 0 is set when every slice has finished initialization, bit 1 while a mask change is in progress
+     - bit 0 is set while no slice runs its initialization walk, so it is clear during a mask change's walk, bit 1
+       while a mask change is in progress
    * - 0x08 to 0x0C
      - ``ACTIVE_MASK0`` to ``ACTIVE_MASK4``
      - R
@@ -418,8 +422,9 @@ Slice registers (unit 1 + s)
      - 0
      - tasks in engine j's queue and head buffer, bits 8:0
 
-A threshold write of 0 is stored as 1, and a value above 256 as 256. The error counters are 16 bits wide and saturate
-at 0xFFFF. A write of any value clears a counter. An event in the cycle of the clearing write is lost.
+A threshold write takes the whole 32-bit value: 0 is stored as 1 and any value above 256 as 256. The error counters
+are 16 bits wide and saturate at 0xFFFF. A write of any value clears a counter. An event in the cycle of the clearing
+write is lost.
 
 A register write during traffic takes effect from the cycle after the core side performs it. A threshold lowered below
 the present occupancy stops new tasks to that queue and drops none.
