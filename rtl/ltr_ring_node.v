@@ -35,6 +35,8 @@ module ltr_ring_node (
     reg  [31:0] read_data;
     reg  [1:0]  settle;
     reg         unsure;
+    // set once the ring side has seen the core reset while an access is open, cleared when the node is idle
+    reg         core_lost;
 
     // core side signals
     // the synchronizers leave a ring reset reading the core as up and idle, so a request taken before they
@@ -71,8 +73,12 @@ module ltr_ring_node (
     wire [63:0] passed_flit = is_request ? {kind, hops - 4'd1, ring_in_flit[57:0]} : ring_in_flit;
     wire [63:0] retry_flit = {KIND_RESPONSE, 4'd0, STATUS_RETRY, ring_in_flit[55:0]};
 
+    // an open access is answered error once the ring side has seen the core reset, whatever acknowledge brought;
+    // a retry stays a retry
+    wire core_reset_seen = core_lost | core_down_sync;
+    wire [1:0] reply_status = (core_reset_seen & (status != STATUS_RETRY)) ? STATUS_ERROR : status;
     wire [31:0] reply_data = request_write ? request_data : read_data;
-    wire [63:0] reply_flit = {KIND_RESPONSE, 4'd0, status, tag, request_address, reply_data};
+    wire [63:0] reply_flit = {KIND_RESPONSE, 4'd0, reply_status, tag, request_address, reply_data};
     wire send_reply = (state == RESPOND) & ~pass & ~refuse;
 
     always @(posedge ring_clk) begin
@@ -83,9 +89,14 @@ module ltr_ring_node (
             ring_up <= 1'b0;
             settle <= 2'd0;
             unsure <= 1'b0;
+            core_lost <= 1'b0;
         end else begin
             ring_up <= 1'b1;
             settle <= {settle[0], 1'b1};
+            if (state == IDLE)
+                core_lost <= 1'b0;
+            else if (core_down_sync)
+                core_lost <= 1'b1;
             case (state)
                 IDLE: begin
                     unsure <= ~settled;
@@ -102,13 +113,13 @@ module ltr_ring_node (
                     end
                 end
                 WAIT: begin
-                    if (acknowledge_sync) begin
-                        request <= 1'b0;
-                        status <= response_status;
-                        state <= RESPOND;
-                    end else if (core_down_sync) begin
+                    if (core_down_sync) begin
                         request <= 1'b0;
                         status <= STATUS_ERROR;
+                        state <= RESPOND;
+                    end else if (acknowledge_sync) begin
+                        request <= 1'b0;
+                        status <= response_status;
                         state <= RESPOND;
                     end
                 end

@@ -456,7 +456,7 @@ reason = "reserved bits of the migration update, which the interface specificati
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each reset asserts at once and is released by a two-stage synchronizer on its own clock"
+reason = "each reset synchronizer asserts its two flops at once and releases them in two stages on its own clock; the flops behind it clear at the next edge of that clock, and the ring node answers every access that is open when it sees the core reset with error"
 
 [[crossing]]
 scheme = "other"
@@ -472,7 +472,7 @@ reason = "ring-side request and reset state, level signals of the four-phase han
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_bus.acknowledge", "u_reg_bus.core_down"]
-reason = "core-side acknowledge and reset state, level signals of the four-phase handshake"
+reason = "core-side acknowledge and reset state, level signals of the four-phase handshake; a core reset can cut the acknowledge short, so the ring side holds every open access as failed once it sees core_down, and answers it with error whatever it took in from the acknowledge"
 
 [[crossing]]
 scheme = "qualified"
