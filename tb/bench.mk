@@ -20,7 +20,7 @@ $(BENCH_DIR)/depth%/Vltr_tb: $(BENCH_RTL) $(BENCH_FILES)
 	mkdir -p $(BENCH_DIR)
 	$(call bench_build,depth$*,+define+LTR_INGRESS_FIFO_DEPTH=$*)
 
-.PHONY: bench bench-depth
+.PHONY: bench bench-depth bench-random-rate
 bench: $(BENCH_DIR)/main/Vltr_tb
 	tb/run_bench.sh $< $(BENCH_DIR)/logs
 
@@ -44,5 +44,27 @@ bench-depth: $(BENCH_DIR)/depth4/Vltr_tb $(BENCH_DIR)/depth8/Vltr_tb $(BENCH_DIR
 				if (tasks == "" || updates == "") { print "FAIL depth " depth ": no workload figures"; exit 1 } \
 				printf "depth %2d: %d tasks and %d updates per 1000 cycles, %d slots\n", \
 					depth, tasks, updates, tasks + 2 * updates }' || status=1; \
+	done; \
+	exit $$status
+
+# Tasks spread at random over slices and engines, judged against the same goal. The run is kept out of
+# tb/runs.json, because the design misses the goal on this traffic.
+BENCH_RANDOM_RATE_GOAL := +min_slots_per_kcycle=7950
+
+bench-random-rate: $(BENCH_DIR)/main/Vltr_tb
+	status=0; \
+	for seed in 1 2; do \
+		rm -rf $(BENCH_DIR)/logs-random-rate$$seed; \
+		tb/run_bench.sh $< $(BENCH_DIR)/logs-random-rate$$seed "+test=random_rate +seed=$$seed $(BENCH_RANDOM_RATE_GOAL)" \
+			|| status=1; \
+	done; \
+	for seed in 1 2; do \
+		cat $(BENCH_DIR)/logs-random-rate$$seed/test=random_rate*.log | awk -v seed=$$seed ' \
+			$$1 == "FIGURE" && $$2 == "tasks_per_kcycle" { tasks = $$3 } \
+			$$1 == "FIGURE" && $$2 == "updates_per_kcycle" { updates = $$3 } \
+			END { \
+				if (tasks == "" || updates == "") { print "FAIL seed " seed ": no random rate figures"; exit 1 } \
+				printf "seed %d: %d tasks and %d updates per 1000 cycles, %d slots\n", \
+					seed, tasks, updates, tasks + 2 * updates }' || status=1; \
 	done; \
 	exit $$status

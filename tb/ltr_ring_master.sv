@@ -49,6 +49,10 @@ module ltr_ring_master (
   logic [63:0] last_out;
   bit          last_out_known = 0;
 
+  // ring edges at which the router took the last request and its response was seen
+  longint      request_edge = 0;
+  longint      answer_edge = 0;
+
   initial begin
     in_valid = 1'b0;
     in_flit = '0;
@@ -152,12 +156,14 @@ module ltr_ring_master (
     status = STATUS_ERROR;
     read_data = '0;
     send(request(write, tag, address, data));
+    request_edge = ring_cycle + 1;
     for (int wait_cycles = 0; wait_cycles < timeout && !got; wait_cycles++) begin
       @(posedge clk);
       #0.01;
       for (int k = 0; k < responses.size(); k++) begin
         if (responses[k].flit[55:48] == tag) begin
           flit = responses[k].flit;
+          answer_edge = responses[k].arrival;
           responses.delete(k);
           got = 1;
           break;

@@ -648,6 +648,7 @@ module ltr_tb;
 
   // workload generator
   bit     workload_on = 0;
+  bit     workload_random = 0;
   int     update_rate = 72;
   int     update_credit = 0;
   int     slice_order [8][$];
@@ -656,6 +657,8 @@ module ltr_tb;
   function automatic logic [27:0] workload_region(int port);
     int slice;
     int local_engine;
+    if (workload_random)
+      return region_for_engine($urandom_range(31), 1'($urandom_range(1)));
     if (slice_order[port].size() == 0)
       slice_order[port] = shuffled(8);
     slice = slice_order[port].pop_front();
@@ -766,11 +769,19 @@ module ltr_tb;
 
   // runs
 
+  // the window's tasks and updates, held to +min_slots_per_kcycle when it is given
+  task automatic rate_figures(longint window_cycles);
+    longint slots = (window_tasks + 2 * window_updates) * 1000 / window_cycles;
+    int     min_slots;
+    figure("tasks_per_kcycle", window_tasks * 1000 / window_cycles);
+    figure("updates_per_kcycle", window_updates * 1000 / window_cycles);
+    if ($value$plusargs("min_slots_per_kcycle=%d", min_slots) && slots < min_slots)
+      bench_fail($sformatf("%0d directory slots per 1000 cycles, below %0d", slots, min_slots));
+  endtask
+
   task automatic test_workload(output bit checked);
     longint start_cycle;
     longint window_cycles = 3000;
-    longint slots;
-    int     min_slots;
     longint hits_before;
     longint delivered_before;
     real    start_ns;
@@ -794,11 +805,7 @@ module ltr_tb;
     figure("workload_start_ns", longint'(start_ns));
     figure("workload_end_ns", longint'($realtime));
     workload_on = 0;
-    figure("tasks_per_kcycle", window_tasks * 1000 / (cycle - start_cycle));
-    figure("updates_per_kcycle", window_updates * 1000 / (cycle - start_cycle));
-    slots = (window_tasks + 2 * window_updates) * 1000 / (cycle - start_cycle);
-    if ($value$plusargs("min_slots_per_kcycle=%d", min_slots) && slots < min_slots)
-      bench_fail($sformatf("%0d directory slots per 1000 cycles, below %0d", slots, min_slots));
+    rate_figures(cycle - start_cycle);
 
     drain();
     figure("workload_hit_percent", (model.hits_delivered - hits_before) * 100 /
@@ -806,6 +813,36 @@ module ltr_tb;
     if (model.hits_delivered - hits_before < 1000)
       bench_fail("workload delivered too few directory hits");
     checked = (model.outstanding_count() == 0);
+  endtask
+
+  // every port saturated with tasks whose slice and engine are drawn at random
+  task automatic test_random_rate(output bit checked);
+    longint start_cycle;
+    longint hits_before;
+    power_up();
+    preinstall(4);
+    wait_updates();
+    wait_cycles(60);
+
+    engines_at_once();
+    hits_before = model.hits_delivered;
+    workload_random = 1;
+    workload_on = 1;
+    wait_cycles(1500);
+
+    window_tasks = 0;
+    window_updates = 0;
+    start_cycle = cycle;
+    window_on = 1;
+    wait_cycles(10000);
+    window_on = 0;
+    workload_on = 0;
+    rate_figures(cycle - start_cycle);
+
+    drain();
+    if (model.hits_delivered - hits_before < 1000)
+      bench_fail("random rate run delivered too few directory hits");
+    checked = (model.outstanding_count() == 0 && window_tasks > 0);
   endtask
 
   task automatic test_latency(output bit checked);
@@ -1649,6 +1686,7 @@ module ltr_tb;
   task automatic test_reset_core(output bit checked);
     int duration;
     longint delivered_before;
+    bit swept;
     power_up();
     preinstall(2);
     wait_updates();
@@ -1687,7 +1725,11 @@ module ltr_tb;
     for (int slice = 0; slice < 8; slice++)
       for (int phase = 0; phase < 4; phase++)
         reset_with_updates_queued(slice, phase);
-    checked = (model.outstanding_count() == 0 && model.tasks_delivered > 500);
+
+    // register accesses still open when the core reset falls
+    pending_behind_flits();
+    acknowledge_sweep(swept);
+    checked = (model.outstanding_count() == 0 && model.tasks_delivered > 500 && swept);
   endtask
 
   // the two answers that only the core reset gives
@@ -1762,6 +1804,145 @@ module ltr_tb;
     foreach (regions[k])
       offer(k % 8, regions[k]);
     drain();
+  endtask
+
+  // a read of MASK3 whose response waits behind 30 passing flits while the core reset falls
+  task automatic pending_behind_flits();
+    bit          got;
+    logic [1:0]  status;
+    logic [31:0] data;
+    longint      sent_before;
+    longint      fall_edge = 0;
+    longint      edges;
+    register_write(0, 4, 32'h37);
+    register_check(0, 4);
+
+    @(posedge ring_clk);
+    sent_before = u_ring.sent;
+    u_ring.next_tag = 7'd1;
+    fork
+      u_ring.attempt(0, 16'h0004, 32'd0, 60, got, status, data);
+      begin
+        wait (u_ring.sent > sent_before);
+        for (int k = 0; k < 30; k++)
+          u_ring.pass({2'd3, 4'd0, 2'd0, 8'(8'hC0 + k), 16'h0, 32'(k)});
+      end
+      begin
+        wait (u_ring.sent > sent_before);
+        @(posedge ring_clk);
+        #(15 * ring_period_ns + 0.3);
+        fall_edge = u_ring.ring_cycle;
+        pulse_resets(1, 0, reset_ns);
+      end
+    join
+    edges = u_ring.answer_edge - fall_edge;
+    $display("read behind passing flits answered %0d/%0d at ring edge %0d after the core reset fell", got, status,
+             edges);
+    if (!got || status != 2'd2)
+      bench_fail($sformatf("read pending at a core reset answered %0d/%0d behind passing flits, expected error", got,
+                           status));
+    else if (edges < 5)
+      bench_fail($sformatf("read behind passing flits left at ring edge %0d after the core reset, not after them",
+                           edges));
+
+    wait_ready();
+    register_check(0, 4);
+    check_after_reset();
+  endtask
+
+  // a THRESHOLD3 write of slice 0 with the core reset falling offset ns after the ring edge that takes the request
+  task automatic reset_at_offset(real offset, inout int judged, inout int early_done, inout int early_error,
+                                 inout int before_fall);
+    bit          got;
+    logic [1:0]  status;
+    logic [31:0] data;
+    longint      sent_before = u_ring.sent;
+    longint      fall_edge = 0;
+    longint      edges;
+    string       verdict;
+    fork
+      u_ring.attempt(1, 16'h0103, 32'hFF, 40, got, status, data);
+      begin
+        wait (u_ring.sent > sent_before);
+        @(posedge ring_clk);
+        #(offset);
+        fall_edge = u_ring.ring_cycle;
+        pulse_resets(1, 0, reset_ns);
+      end
+    join
+    edges = u_ring.answer_edge - fall_edge;
+
+    if (!got) begin
+      bench_fail($sformatf("write with the core reset %0.2f ns after its request got no response", offset));
+      verdict = "none";
+    end else if (edges <= 0) begin
+      before_fall++;
+      verdict = "left before the fall";
+      if (status != 2'd0)
+        bench_fail($sformatf("write answered %0d before a core reset", status));
+    end else if (edges <= 4) begin
+      verdict = (status == 2'd0) ? "done" : "error";
+      if (status == 2'd0)
+        early_done++;
+      else
+        early_error++;
+      if (status != 2'd0 && status != 2'd2)
+        bench_fail($sformatf("write with the core reset %0.2f ns after its request answered %0d at ring edge %0d",
+                             offset, status, edges));
+    end else begin
+      judged++;
+      verdict = (status == 2'd2) ? "error" : "FAIL";
+      if (status != 2'd2)
+        bench_fail($sformatf("write with the core reset %0.2f ns after its request answered %0d at ring edge %0d",
+                             offset, status, edges));
+    end
+    $display("core reset %5.2f ns after the request: status %0d at ring edge %0d after the fall, %s", offset, status,
+             edges, verdict);
+
+    register_check(1, 3);
+  endtask
+
+  // a THRESHOLD3 write with the core reset falling at each instant across its acknowledge
+  task automatic acknowledge_sweep(output bit complete);
+    bit          got;
+    logic [1:0]  status;
+    logic [31:0] data;
+    longint      answer;
+    real         offsets [$];
+    int          judged = 0;
+    int          early_done = 0;
+    int          early_error = 0;
+    int          before_fall = 0;
+
+    // the write's own response time without a reset
+    u_ring.attempt(1, 16'h0103, 32'hFF, 40, got, status, data);
+    answer = u_ring.answer_edge - u_ring.request_edge;
+    if (!got || status != 2'd0)
+      bench_fail($sformatf("THRESHOLD3 write answered %0d/%0d", got, status));
+    model.register_write(16'h0103, 32'hFF);
+    $display("THRESHOLD3 write answered at ring edge %0d after its request", answer);
+
+    // fall instants across the acknowledge, kept off the ring edges
+    offsets = '{0.3, 2.5};
+    for (int tenths = 50; tenths <= 210; tenths++)
+      offsets.push_back(tenths % 100 == 0 ? tenths / 10.0 + 0.05 : tenths / 10.0);
+    offsets.push_back(25.3);
+    offsets.push_back(30.3);
+    offsets.push_back(40.3);
+    offsets.push_back(answer * ring_period_ns - 4.7);
+    offsets.push_back(answer * ring_period_ns + 5.3);
+
+    // the core clock drifts against the ring clock from point to point, so the points also spread over its phase
+    foreach (offsets[k])
+      reset_at_offset(offsets[k], judged, early_done, early_error, before_fall);
+    $display("core reset sweep of %0d points: %0d judged, %0d done and %0d error by edge 4, %0d before the fall",
+             offsets.size(), judged, early_done, early_error, before_fall);
+
+    // ready is awaited once here and not after each point, because every core reset starts a directory walk of 256
+    // cycles and the next point's write does not depend on it
+    wait_ready();
+    check_after_reset();
+    complete = (judged > 0 && judged + early_done + early_error + before_fall == offsets.size());
   endtask
 
   task automatic test_reset_ring(output bit checked);
@@ -1883,6 +2064,7 @@ module ltr_tb;
 
     case (test_name)
       "workload": test_workload(checked);
+      "random_rate": test_random_rate(checked);
       "latency": test_latency(checked);
       "random": test_random(checked);
       "stall": test_stall(checked);
