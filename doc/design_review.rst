@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements
 and the plan. Findings R1 to R9 come from that review. The changes made to the architecture since then went through
-the same kind of review, and each of its cases 1 to 6 held. Each finding below was fixed in the specification as its
-row says.
+the same kind of review, with cases 1 to 6. Each finding below was fixed in the specification as its row says, except
+case 1, which stays open on randomly spread tasks.
 
 Findings H1 to H8 are risks to a chip integrator that the records and files of release 1.0 (commit 1d39768) show.
 Each was fixed as its row says.
@@ -32,8 +32,10 @@ target is at risk or a fault could pass verification unseen. A covering run that
      - high
      - Each port buffers its tasks with order kept per slice, and a one-pass allocator matches ports to slices in one
        cycle. The match is registered and the data moves a cycle later, so the idle latency is 10 cycles. The buffer
-       depth and accept rule were changed again by case 1.
-     - workload run against the rate goal, random run (rate reported only), allocator cycle model
+       depth and accept rule were changed again by case 1. On randomly hashed regions the rate is still short of the
+       goal (about 6,000 slots against 7,950), a miss that case 1 lists.
+     - workload run against the rate goal, random_rate run against the rate goal (fails, listed), allocator cycle
+       model
    * - R2
      - A task at the lookup result waits for a queue at its threshold. The next task's set is on the macro output for
        one cycle only and has no free register, so it is lost (the macro model drives it unknown with the enable low,
@@ -104,14 +106,19 @@ target is at risk or a fault could pass verification unseen. A covering run that
      - slice: sign-off's IR check (0.25%); top: make check-ir-top (1.92%, run ir-2), because sign-off's IR check
        stops at the top; the sum in make check-levels (2.17%)
    * - Case 1
-     - In the allocator's cycle model, 8-entry buffers with a one-pass round-robin match reach 7,784 to 7,798 tasks
-       per 1,000 cycles on the sustained workload with 64 updates per 1,000 cycles, against 7,822 needed. A maximum
-       matching would recover the loss, but no one-cycle circuit finds one.
+     - Eight-entry ingress buffers cannot sustain the required rate on randomly spread tasks. With every port
+       saturated by tasks for uniformly random slices, two or more ports often want the same slice in a cycle, and a
+       one-pass match leaves the others idle. In the allocator's cycle model, 8-entry buffers with round-robin accept
+       also fall short on the sustained workload (7,784 to 7,798 tasks per 1,000 cycles with 64 updates, against
+       7,822 needed). A maximum matching would recover the loss, but no one-cycle circuit finds one.
      - high
      - ``INGRESS_BUFFER_DEPTH`` = 12, and a port accepts a grant from an urgent slice (credit counter at most 3 below
-       its initial value) first, then by round robin. Pointers advance only on accepted grants. The model gives
-       7,831 to 7,840 over three seeds. The top grows by about 3,744 flip-flops.
-     - allocator cycle model, workload run, random run (rate reported only)
+       its initial value) first, then by round robin. Pointers advance only on accepted grants. The model gives 7,831
+       to 7,840 over three seeds on the sustained workload. The top grows by about 3,744 flip-flops. This meets the
+       goal on the sustained workload (7,999 slots in clean-10) but not on randomly spread tasks, which reach 6,017
+       and 6,036 slots over two seeds against 7,950 (make bench-random-rate at 9b3da02). Open, listed in
+       ``signoff/pending``.
+     - allocator cycle model, workload run, random_rate run (``make bench-random-rate``, fails as a listed miss)
    * - Case 2
      - A core reset alone reloads the dispatch credit counters to 4 while an engine may still hold tasks in its
        receive buffer. The engine's later credits then count as overflows, or the router sends four more tasks into a

@@ -1034,6 +1034,11 @@ The rows below stand in ``signoff/pending`` with their figures.
    * - sustained rate at ``INGRESS_FIFO_DEPTH`` = 4
      - 6,858 tasks per 1,000 cycles against 7,950, at a depth that the layouts do not use (they are built at 12)
      - clean-8
+   * - sustained rate on randomly spread tasks
+     - 6,017 and 6,036 slots per 1,000 cycles over two seeds against 7,950, with every port saturated by tasks for
+       uniformly random slices; the rate goal holds only on evenly spread traffic (interface specification, section
+       Latency and rate)
+     - ``make bench-random-rate`` at 9b3da02
    * - second draw of mutants at the top
      - 27 of 30 caught with ``--seed 2``, where the default draw catches 29 of 30
      - mutants-seed2-2

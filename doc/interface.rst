@@ -489,7 +489,11 @@ A task that meets no contention, with its slice's FIFO and its engine's queue em
 leaves its dispatch port 10 ``core_clk`` cycles after it is accepted at its ingress port. The bound is 13 cycles.
 
 With tasks spread evenly over slices and engines, and the engines returning credits at once, the router accepts close
-to eight tasks per cycle, less two directory slots per migration update.
+to eight tasks per cycle, less two directory slots per migration update. This rate holds only for traffic in which
+each port's tasks cover the eight slices evenly, such as the sustained workload of the specification, section
+Verification. When each task's slice is uniformly random and every port is saturated, ports that want the same slice
+in a cycle hold each other back, and the router accepts about 5,900 tasks per 1,000 cycles, about 6,000 directory
+slots with 72 updates, against the goal of 7,950 (``make bench-random-rate``).
 
 Test ports
 ----------

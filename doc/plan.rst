@@ -581,6 +581,10 @@ under 40 s in Verilator.
    * - random
      - fully random slices and engines with credit backpressure, checked against the reference model
      - ``FIGURE random_tasks_per_kcycle`` (reported only)
+   * - random_rate
+     - every port saturated with tasks for uniformly random slices and engines, 72 updates per 1,000 cycles, engines
+       returning credits at once, judged against the rate goal (``make bench-random-rate``, outside the twelve runs)
+     - ``FIGURE tasks_per_kcycle``, ``FIGURE updates_per_kcycle``
    * - stall
      - queue thresholds at 1 and credits withheld with updates mixed in, and a hot engine with a credit pause
      - ``FIGURE hot_engine_resume_cycles``
@@ -599,7 +603,8 @@ under 40 s in Verilator.
        during traffic
      -
    * - reset_core, reset_ring, reset_both
-     - each reset alone and both together, in traffic and in each phase of a register access
+     - each reset alone and both together, in traffic and in each phase of a register access, and a core reset
+       swept across a write's acknowledge and arriving while a read's response waits behind passed flits
      -
 
 In the sustained workload each port's tasks cover the eight slices once in every group of eight, in random order, and
@@ -755,8 +760,8 @@ and engines never holding a task back. Each point below is 15,000 cycles with 64
 Eight entries fall short of 7,822 with either accept rule. Twelve entries with round-robin accept reach it with 2 to 4
 tasks to spare. Twelve with urgent-first accept leave 9 to 18 at depth 8 and 30 to 35 at depth 12. A depth of 4
 sustains one task per cycle on an uncontended slice but falls short of the goal under allocation conflicts. Fully
-random slices fall far below it, and the random run only reports its rate. The extra entries add about 8 x 4 x 117 =
-3,744 flip-flops to the top.
+random slices fall far below it. The random_rate run holds them to the goal and fails, a listed miss of about 6,000
+slots against 7,950. The extra entries add about 8 x 4 x 117 = 3,744 flip-flops to the top.
 
 IR drop
 ~~~~~~~

@@ -53,6 +53,7 @@ own_checks() {
     step test-controls make check-test-controls
     step xprop make check-xprop
     step workload-depths make bench-depth
+    step workload-random make bench-random-rate
     printf '%s\n%s\n%s\n' "$passed" "$failed" "${failures[*]:-}" > build/signoff-all/own-checks.counts
 }
 
