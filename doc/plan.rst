@@ -604,7 +604,9 @@ under 40 s in Verilator.
      -
    * - reset_core, reset_ring, reset_both
      - each reset alone and both together, in traffic and in each phase of a register access, and a core reset
-       swept across a write's acknowledge and arriving while a read's response waits behind passed flits
+       swept across a write's acknowledge and arriving while a read's response waits behind passed flits. A ring
+       reset that ends inside a core reset gets a retry from its first request, and the next access is cut by a
+       core reset while its request is raised.
      -
 
 In the sustained workload each port's tasks cover the eight slices once in every group of eight, in random order, and

@@ -1981,6 +1981,61 @@ module ltr_tb;
     checked = (model.outstanding_count() == 0 && model.tasks_delivered > 500);
   endtask
 
+  // The first request after a ring reset that ends inside a core reset is answered retry. The next access has its
+  // request raised when the core reset falls, and must still end in error, not in that retry.
+  task automatic retry_then_core_reset();
+    bit          got;
+    logic [1:0]  status;
+    logic [31:0] data;
+    longint      release_edge = 0;
+    longint      sent_before;
+    longint      fall_edge = 0;
+    longint      edges;
+
+    // a ring reset within a core reset, and a request at the third ring edge after it rises
+    fork
+      pulse_resets(1, 0, 200.0);
+      begin
+        @(posedge ring_clk);
+        #(ring_period_ns / 2);
+        pulse_resets(0, 1, reset_ns);
+        release_edge = u_ring.ring_cycle;
+        @(posedge ring_clk);
+        #(ring_period_ns / 4);
+        u_ring.attempt(0, 16'h0000, 32'd0, 20, got, status, data);
+      end
+    join
+    if (u_ring.request_edge - release_edge != 3)
+      bench_fail($sformatf("first request after the ring reset arrived at ring edge %0d after it rose",
+                           u_ring.request_edge - release_edge));
+    if (!got || status != 2'd1)
+      bench_fail($sformatf("first request after a ring reset inside a core reset answered %0d/%0d, expected retry",
+                           got, status));
+    wait_ready();
+
+    // the core reset falls one ring cycle after the edge that takes the request
+    sent_before = u_ring.sent;
+    fork
+      u_ring.attempt(0, 16'h0000, 32'd0, 40, got, status, data);
+      begin
+        wait (u_ring.sent > sent_before);
+        @(posedge ring_clk);
+        #(ring_period_ns + 0.3);
+        fall_edge = u_ring.ring_cycle;
+        pulse_resets(1, 0, reset_ns);
+      end
+    join
+    edges = u_ring.answer_edge - fall_edge;
+    $display("access after a retry, core reset with its request raised: %0d/%0d at ring edge %0d after the fall",
+             got, status, edges);
+    if (!got || status != 2'd2 || edges < 5)
+      bench_fail($sformatf("access after a retry answered %0d/%0d at ring edge %0d after the core reset", got, status,
+                           edges));
+
+    wait_ready();
+    register_check(0, 0);
+  endtask
+
   task automatic test_reset_both(output bit checked);
     int duration;
     real skew;
@@ -2038,6 +2093,8 @@ module ltr_tb;
     drain();
     for (int s = 0; s < 8; s++)
       register_check(1 + s, 9);
+
+    retry_then_core_reset();
     checked = (model.outstanding_count() == 0 && model.tasks_delivered > 300);
   endtask
 
