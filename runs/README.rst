@@ -634,3 +634,26 @@ build folder of each run is under ``build/`` and is not committed, so the commit
      - 0 (sign-off DRC)
      - 21,758 and 63,251 placed cells; power 62.58 / 525.59 mW; IR 0.24% / 1.91% (TT); release 1.2
      - `release run of release 1.2 <clean-10.rst>`_
+   * - clean-11
+     - 685b1bc
+     - both
+     - record run from a clean checkout (``make signoff SIGNOFF_ARGS=--record``), signoff 1.6d; the ring node's
+       core-reset mend, the top laid out again; slice and top SIGNOFF PASS; slice layout byte-identical to release 1.2's
+     - +0.035 (slice), +0.043 (top)
+     - 0
+     - +0.006 (slice), +0.014 (top)
+     - 0
+     - 0 (sign-off DRC)
+     - 21,758 and 64,148 placed cells; power 62.58 / 525.81 mW; IR 0.24% / 1.91% (TT)
+     - `record run of the ring node mend <clean-11.rst>`_
+   * - mutants-top-2
+     - 4af9b10
+     - top
+     - sign-off bench and mutants with the testbench that catches the ring node mend's mutant
+     -
+     -
+     -
+     -
+     -
+     - default draw 29 of 30, control 20 of 20
+     - `mutants <mutants-top-1.rst>`_

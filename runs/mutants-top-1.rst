@@ -55,3 +55,30 @@ Of the control draw's two survivors, a reset value of the register bus's state r
 after reset, before any access can start, and a credit that arrives in the cycle of a delivery at a full count is an
 order that the specification leaves free. Each of these survivors was run against all twelve runs of the new
 testbench on a mutated copy of the netlist, and survived every run. The design is not changed for any of them.
+
+Draw after the ring node's core-reset mend
+------------------------------------------
+
+The ring node of commit 685b1bc changes the RTL, so the default draw at the top changed too. In the record run
+clean-11 (testbench of 685b1bc) it caught 28 of 30 over all modules and 20 of 20 in control logic. The two
+survivors:
+
+- mutant 17, ``u_ring_node.core_down_sync`` stuck at 0 as the condition of the WAIT state's core-reset branch, in
+  the logic of ``u_ring_node.status``. The status register then keeps the previous access's value, and the node's
+  core-reset flag forces error on the response unless that value is retry. The reset_both run of commit 4af9b10
+  ends with that sequence (a retry from the node before its synchronizers settle after a ring reset inside a core
+  reset, then a read whose request is raised when a core reset falls). A mutated copy of the RTL fails the run.
+- mutant 23, bit 44 of ``modified_word0`` in ``u_slice_1.u_dir_update`` cleared in the cycles without
+  ``modifying``. It cannot reach the directory after a reset. A write slot always uses the word loaded at the edge
+  before it, because a write is refused only while the initialization walk runs, a reset clears the write and
+  starts the walk, and a mask change starts its walk only after every update has been written and the migration
+  port has closed. All twelve runs on a mutated copy with a probe for a refused or late write passed, and the probe
+  fired only before the first reset. This is reasoning and a probe, not a proof.
+
+Run mutants-top-2, ``signoff run signoff/ltr_top.toml --only bench,mutants -j 4`` on commit 4af9b10::
+
+  PASS  bench        16 of 16 items passed, 145 s
+  PASS  mutants      2 of 2 items passed, 661 s
+        all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent, 1 set aside)
+        control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+        note: survivor 23 (all): rtl/ltr_dir_update.v:145: u_slice_1.u_dir_update.modified_word0[44] stuck at 0

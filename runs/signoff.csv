@@ -53,17 +53,17 @@ ltr_top,bench_updates_per_kcycle,72
 ltr_top,bench_workload_end_ns,4945
 ltr_top,bench_workload_hit_percent,44
 ltr_top,bench_workload_start_ns,1609
-ltr_top,cell_area_um2,11437.8
+ltr_top,cell_area_um2,11498.6
 ltr_top,core_area_um2,167089
 ltr_top,die_area_um2,176924
-ltr_top,excepted_endpoints,5987
+ltr_top,excepted_endpoints,5989
 ltr_top,exceptions,9
-ltr_top,hold_slack_ns,0.013203
+ltr_top,hold_slack_ns,0.0136
 ltr_top,max_delays_ns,1.111
 ltr_top,period_ns,1.111
-ltr_top,power_mw,525.587
-ltr_top,setup_slack_ns,0.035349
+ltr_top,power_mw,525.81
+ltr_top,setup_slack_ns,0.04349
 ltr_top,sustained_slots_per_kcycle,7999
-ltr_top,synth_cells,44531
-ltr_top,timed_endpoints,81412
-ltr_top,wire_length_um,1.08268e+06
+ltr_top,synth_cells,44509
+ltr_top,timed_endpoints,81416
+ltr_top,wire_length_um,1.07324e+06
