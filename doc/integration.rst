@@ -1022,6 +1022,15 @@ Known limits
 
 Release 1.1 (commit 6e37371) gives SIGNOFF PASS at both levels (clean-8). Release 1.2 (commit 0724799) gives SIGNOFF
 PASS at both levels under the release bars (clean-10), on layouts byte-identical to those of its record run clean-9.
+
+In release 1.2, a register access that is open on the ring side when the core reset arrives can be answered done
+although the reset undid it. Commit 685b1bc mends the ring node so that such an access is answered error from the
+fifth ``ring_clk`` edge after ``core_rst_n`` falls (interface specification, section Clocks and resets). The mend
+changes the top's netlist, so the top was laid out again. The record run clean-11 of 685b1bc gave SIGNOFF PASS at
+both levels; no release run of it has been made yet. The slice's layout and views are byte-identical to release
+1.2's. The top's figures in these notes come from release 1.2's layouts (clean-9) unless they name clean-11, and the
+top's hand-off views of 685b1bc or later differ from release 1.2's.
+
 The rows below stand in ``signoff/pending`` with their figures.
 
 .. list-table::

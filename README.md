@@ -6,50 +6,52 @@ that slice's part of the region directory, and dispatches the record to the engi
 region's hash-home engine on a miss. A migration-update channel keeps the directory current, and a register ring on
 its own clock holds the hash masks, queue thresholds and error counters. The block is hardened on ASAP7 at 900 MHz in
 two levels, the slice `ltr_slice`, hardened once and placed eight times, and the top `ltr_top`. Routed, it holds
-237,315 placed cells (63,251 in the top and 21,758 in each slice) and 80 `fakeram_256x64` macros
-(clean-10, commit 0724799, release 1.2).
+238,212 placed cells (64,148 in the top and 21,758 in each slice) and 80 `fakeram_256x64` macros
+(record run clean-11, commit 685b1bc).
 
 ![Routed top level: eight slices in a row around the central logic region, south strip below](doc/images/top.png)
 
-The picture is the routed top of commit 0724799, the layout that the release run clean-10 judged, drawn by OpenROAD
+The picture is the routed top of commit 685b1bc, the layout that the record run clean-11 judged, drawn by OpenROAD
 in `make gds-top` and reduced by `make pictures`.
 
 ## Targets and results
 
-Every figure comes from the release run clean-10 of commit 0724799 (`make signoff SIGNOFF_ARGS=--release` from a
-clean checkout, build/ a link to an empty folder, signoff 1.6d) unless its row names another run. These are the
-figures of release 1.2, the release that is signed off. Its layouts are byte-identical to those of the record run
-clean-9 (commit 4d603d3), whose figures runs/signoff.csv holds, and the record check found every one of them equal.
-The runs are listed in [runs/](runs/README.rst).
+Every figure comes from the record run clean-11 of commit 685b1bc (`make signoff SIGNOFF_ARGS=--record` from a
+clean checkout, build/ a link to an empty folder, signoff 1.6d) unless its row names another run. Commit 685b1bc
+holds the ring node's core-reset mend, and its top was laid out again; its slice layout is byte-identical to that
+of release 1.2. runs/signoff.csv holds clean-11's figures. No release run of 685b1bc has been made yet, so release
+1.2 (commit 0724799, release run clean-10) stays the signed-off release; its figures are in the table of release 1.2
+against 1.1 and in [runs/clean-10.rst](runs/clean-10.rst). The runs are listed in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | slice +0.035 ns; top +0.035 ns | clean-10, 0724799 |
-| hold at FF, func and shift | slack >= 0 | slice +0.006 ns; top +0.013 ns | clean-10, 0724799 |
-| flat timing across the levels | slack >= 0 | func: setup +0.045 ns and hold +0.037 ns (SS), hold +0.014 ns (FF); shift: setup +0.428 ns (SS), hold +0.014 ns (FF) | clean-10, `make check-targets` |
-| scan link through the lockup latch, shift | slack >= 0 | setup +5.140 ns, hold +4.683 ns (SS); hold +4.783 ns (FF) | clean-10, `make check-targets` |
-| top inputs without a driving cell | hold slack >= 0 at SS, TT, FF, func and shift | least +37.1 ps (`ing2_task[24]`, FF) | clean-10, `make check-input-hold` |
-| top Liberty, input hold | at most the clock's insertion delay | least margin 8.1 ps (`disp16_credit`, SS), 12.1 ps (TT), 11.3 ps (FF) | clean-10, `make check-liberty-input-hold` |
-| idle latency, ingress pin to dispatch pin | at most 13 cycles | 10 cycles | clean-10, 0724799 |
-| sustained slots per 1,000 cycles | at least 7,950 | 7,855 tasks + 2 x 72 updates = 7,999 | clean-10, 0724799 |
-| updates per 1,000 cycles in the workload | at least 64 | 72 | clean-10, 0724799 |
-| power on the workload, TT | none given | slice 62.58 mW; top 525.59 mW with the eight slices (8 x 62.58 mW) and 25.0 mW in its own cells | clean-10, 0724799 |
-| static IR drop | 0.5% slice + 2.5% top, 3% in all | slice 0.24%; top VDD 1.91%, VSS 1.77% at TT; sum 2.14%; with the bump lattice moved by half a pitch in x, y or both, at SS, TT and FF, the top's worst is 2.31% (VDD, SS) | clean-10, 0724799; the moved and SS/FF cases on clean-9's layouts (runs/clean-9.rst) |
-| die area | slice at most 13,120 um2, top at most 177,000 um2 | slice 61.13 x 214.38 um = 13,105 um2; top 665.93 x 265.68 um = 176,923 um2 | clean-10, 0724799 |
-| withdrawn shape `fakeram_256x128` | none | none in any netlist | clean-10, `make check-shape` |
-| macros | 80 `fakeram_256x64` | 10 per slice, 80 | clean-10, 0724799 |
-| slice utilization outside the macros | 54% at the start | 54.3% at the floorplan, 62.8% routed | clean-10, `make check-targets` |
-| top outline | about 2.5:1 | 665.9 x 265.7 um, 2.51:1 | clean-10, `make check-targets` |
-| channels between slices | at most 12 um | 11.88 um | clean-10, `make check-targets` |
-| layers | slice M1-M6, top M1-M7, M8-M9 power | slice signals up to M6, top up to M7 | clean-10, `make check-targets` |
-| SLVT share of cells | at most 32% | slice 16.2%, top 9.0% | clean-10, `make check-targets` |
-| decap cells | none given | slice 1,222 cells, 169 um2, 2.5 pF; top 9,758 cells, 1,627 um2, 25 pF | clean-10, 0724799 |
-| coverage at the top | at least 90% | lines 98.2%, branches 97.8% | clean-10, 0724799 |
-| mutants caught | at least 85% | slice 96.7%, top 96.7% (first draw) | clean-10, 0724799 |
-| slice cells | estimate 27,000 | 16,489 synthesized, 21,758 placed | clean-10, 0724799 |
-| top cells | estimate 16,000 | 44,531 synthesized, 63,251 placed | clean-10, 0724799 |
-| placed cells, all levels | about 232,000 | 63,251 + 8 x 21,758 = 237,315 | clean-10, 0724799 |
-| sign-off verdict | SIGNOFF PASS | slice SIGNOFF PASS (29 checks) and top SIGNOFF PASS (30 checks) under the release bars, every recorded figure equal to clean-9's | clean-10, 0724799 (release 1.2) |
+| core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | slice +0.035 ns; top +0.043 ns | clean-11, 685b1bc |
+| hold at FF, func and shift | slack >= 0 | slice +0.006 ns; top +0.014 ns | clean-11, 685b1bc |
+| flat timing across the levels | slack >= 0 | func: setup +0.047 ns and hold +0.037 ns (SS), hold +0.013 ns (FF); shift: setup +0.539 ns (SS), hold +0.013 ns (FF) | clean-11, `make check-targets` |
+| scan link through the lockup latch, shift | slack >= 0 | setup +5.162 ns, hold +4.660 ns (SS); hold +4.791 ns (FF) | clean-11, `make check-targets` |
+| top inputs without a driving cell | hold slack >= 0 at SS, TT, FF, func and shift | least +38.3 ps (`ing5_valid`, FF) | clean-11, `make check-input-hold` |
+| top Liberty, input hold | at most the clock's insertion delay | least margin 15.5 ps (`ing5_task[3]`, SS), 22.2 ps (TT), 20.9 ps (FF) | clean-11, `make check-liberty-input-hold` |
+| idle latency, ingress pin to dispatch pin | at most 13 cycles | 10 cycles | clean-11, 685b1bc |
+| sustained slots per 1,000 cycles | at least 7,950 | 7,855 tasks + 2 x 72 updates = 7,999 | clean-11, 685b1bc |
+| the same on randomly spread tasks, every port saturated | at least 7,950 | missed: 5,873 and 5,892 tasks + 2 x 72 updates = 6,017 and 6,036 (seeds 1 and 2), listed | `make bench-random-rate` at 9b3da02 |
+| updates per 1,000 cycles in the workload | at least 64 | 72 | clean-11, 685b1bc |
+| power on the workload, TT | none given | slice 62.58 mW; top 525.81 mW with the eight slices (8 x 62.58 mW) and 25.2 mW in its own cells | clean-11, 685b1bc |
+| static IR drop | 0.5% slice + 2.5% top, 3% in all | slice 0.24%; top VDD 1.91%, VSS 1.77% at TT; sum 2.14%; with the bump lattice moved by half a pitch in x, y or both, at SS, TT and FF, release 1.2's top had 2.31% at worst (VDD, SS) | clean-11, 685b1bc; the moved and SS/FF cases on release 1.2's layouts (runs/clean-9.rst), not run on clean-11's top |
+| die area | slice at most 13,120 um2, top at most 177,000 um2 | slice 61.13 x 214.38 um = 13,105 um2; top 665.93 x 265.68 um = 176,923 um2 | clean-11, 685b1bc |
+| withdrawn shape `fakeram_256x128` | none | none in any netlist | clean-11, `make check-shape` |
+| macros | 80 `fakeram_256x64` | 10 per slice, 80 | clean-11, 685b1bc |
+| slice utilization outside the macros | 54% at the start | 54.3% at the floorplan, 62.8% routed | clean-11, `make check-targets` |
+| top outline | about 2.5:1 | 665.9 x 265.7 um, 2.51:1 | clean-11, `make check-targets` |
+| channels between slices | at most 12 um | 11.88 um | clean-11, `make check-targets` |
+| layers | slice M1-M6, top M1-M7, M8-M9 power | slice signals up to M6, top up to M7 | clean-11, `make check-targets` |
+| SLVT share of cells | at most 32% | slice 16.2%, top 8.4% | clean-11, `make check-targets` |
+| decap cells | none given | slice 1,222 cells, 169 um2, 2.5 pF; top 10,127 cells, 1,637 um2, 25 pF | clean-11, 685b1bc |
+| coverage at the top | at least 90% | lines 98.2%, branches 97.9% | clean-11, 685b1bc |
+| mutants caught | at least 85% | slice 96.7%, top 93.3% (28 of 30, first draw); top 96.7% with the testbench of 4af9b10 | clean-11, 685b1bc; mutants-top-2, 4af9b10 |
+| slice cells | estimate 27,000 | 16,489 synthesized, 21,758 placed | clean-11, 685b1bc |
+| top cells | estimate 16,000 | 44,509 synthesized, 64,148 placed | clean-11, 685b1bc |
+| placed cells, all levels | about 232,000 | 64,148 + 8 x 21,758 = 238,212 | clean-11, 685b1bc |
+| sign-off verdict | SIGNOFF PASS | slice SIGNOFF PASS (28 checks) and top SIGNOFF PASS (29 checks), record run (the record check writes, and compares nothing); release 1.2: SIGNOFF PASS at both levels under the release bars | clean-11, 685b1bc; clean-10, 0724799 |
 
 ## Release 1.1 against release 1.0
 
@@ -136,10 +138,22 @@ workload. CI (`.ci/run`, with an empty HOME) passed on commit 6e37371, 13 passed
 Release 1.2 is commit 0724799. `make signoff SIGNOFF_ARGS=--release` from a clean checkout of it (clean-10, build/ a
 link to an empty folder, signoff 1.6d, nothing else running on the machine) gave SIGNOFF PASS at both levels under
 the release bars: the slice with 29 checks, the top with 30, and the record check at each level (35 and 37 items)
-found every figure equal to runs/signoff.csv, which holds the figures of the record run clean-9 (commit 4d603d3). The
+found every figure equal to runs/signoff.csv, which then held the figures of the record run clean-9 (commit 4d603d3). The
 run took 3 h 59 min, of which the top's sign-off took 12,186 s; 23 of the project's 24 steps passed, and the one
 failing step is the listed depth-4 workload. Every DEF of both levels has the same sha256 in clean-9 and clean-10
 (see [runs/clean-10.rst](runs/clean-10.rst)).
+
+Commit 685b1bc mends the ring node, so that a register access that is open when the core reset arrives is answered
+`error` (interface specification, section Clocks and resets). Release 1.2 answers some of them `done`. The mend
+changes the top's netlist, and the top was laid out again by the flow, unchanged. The record run clean-11 (`make
+signoff SIGNOFF_ARGS=--record` from a clean checkout of 685b1bc, build/ a link to an empty folder, signoff 1.6d) gave
+SIGNOFF PASS at both levels, the slice with 28 checks and the top with 29, in 4 h 53 min; 23 of the project's 24
+steps passed, and the one failing step is the listed depth-4 workload (see [runs/clean-11.rst](runs/clean-11.rst)).
+The slice's layout is byte-identical to release 1.2's. No release run of 685b1bc or a later commit has been made, so
+release 1.2 stays the signed-off release, and the targets table gives clean-11's figures. The testbench of commit
+4af9b10 adds the reset cases and the random-traffic rate run, which clean-11 did not run; on it, the sign-off
+command's bench and mutants checks at the top passed (run mutants-top-2, 29 of 30 mutants), and CI (`.ci/run`, with
+an empty HOME) passed on commit 0eec08f, 13 passed and 0 failed in 1,162 s.
 
 The record run clean-9 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 4d603d3, 4 h 36 min)
 renewed runs/signoff.csv. Its slice gave SIGNOFF PASS with 28 checks; its top gave SIGNOFF FAIL with 28 checks passed,
@@ -188,17 +202,44 @@ Closed in release 1.2 (clean-10, commit 0724799):
 - the slice chain feeds routed at double spacing, so that the slowest reaches 0.250 ns of slew at SS, and the top's
   Liberty asking at least 8.1 ps less input hold than its clock's shortest insertion (run feeds-1)
 
+Closed after release 1.2 (clean-11, commit 685b1bc; testbench of 4af9b10):
+- a register access that is open on the ring side when the core reset arrives is answered `error` from the fifth
+  `ring_clk` edge after `core_rst_n` falls, whatever the ring side took in from the acknowledge; the reset_core run
+  sweeps the fall across a write's acknowledge and holds a read's response behind passed flits, and fails on the
+  ring node of release 1.2
+- the interface specification states the ring reset's first edge, threshold clamping, top `STATUS` bit 0 during a
+  mask change, when the ring node is free again, the data of non-done responses, the edge at which `disp<e>_valid`
+  is sampled low, and the update count behind the 48-cycle ordering bound
+
 Open, each listed with its figure in [signoff/pending](signoff/pending):
+- the rate goal on randomly spread tasks: with every port saturated by tasks for uniformly random slices and
+  engines, 5,873 and 5,892 tasks and 72 updates per 1,000 cycles (6,017 and 6,036 slots) over two seeds against
+  7,950 (`make bench-random-rate` at 9b3da02). The goal is met only on the evenly spread workload, and `make signoff`
+  reports the step workload-random as failing. The loss comes from allocation conflicts between ports in the
+  one-pass match
 - the sustained workload at `INGRESS_FIFO_DEPTH` = 4: 6,858 tasks per 1,000 cycles (7,002 slots) against 7,950, a
   miss at an accepted depth that the design does not use (it uses 12); `make signoff` reports it as a failing step.
   The planned depth of 8 gives 7,990 slots and has no goal
 - a second draw of mutants (`--seed 2`) at the top catches 27 of 30; the three survivors change nothing that the
   interface specification lets a test see
+- no release run has been made of commit 685b1bc or later, so the ring node mend is signed off by the record run
+  clean-11 only, and the testbench of 4af9b10 has not run in a whole sign-off
 - the locked limits' planned cell counts, 54,000 for the slice and 32,000 for the top, twice the statement of work's
   estimates of 27,000 and 16,000, kept unchanged because the limits are locked
 
 Weaknesses found and not mended:
-- the top's whole sign-off takes three to four hours (14,289 s in clean-9, 12,186 s in clean-10), most of it in the
+- the testbench drives `core_clk` at 1.112 ns, not 1.111 ns, because half the period rounds to 0.556 ns at its 1 ps
+  resolution (the sign-off command's bench check accepts it); the core clock therefore drifts by about 8 ps a ring
+  cycle against `ring_clk`, and the reset sweeps rely on that drift to cover the core clock's phase
+- the reset_core run fails with `+seed=8` (`engine 0 not full before the reset`), on release 1.2's testbench too;
+  the runs are not robust to every seed
+- the ring node of release 1.2 fails the acknowledge sweep only for falls 19.2 to 19.9 ns after the request, so a
+  coarser sweep could miss a fault of that kind
+- the default draw of mutants at the top leaves mutant 23 (bit 44 of `modified_word0` in `ltr_dir_update`, cleared
+  in cycles without `modifying`); no sequence at the ports can make it visible after a reset, by reasoning and a
+  probe, not by proof (runs/mutants-top-1.rst)
+- the top's whole sign-off takes three to four and a half hours (14,289 s in clean-9, 12,186 s in clean-10, 15,900 s in
+  clean-11 with other work beside it for part of the run), most of it in the
   two single-threaded constraint audits and the routing check, whose tiles need about 12 GB each; nothing else that
   needs much memory may run beside it
 - the input hold repair for the top's Liberty moves every input's hold budget by 15 ps, and put two delay cells on
