@@ -47,11 +47,12 @@ Reset of the core domain alone
   counters reload to their initial count, so the engines' receive buffers and credit logic must be reset by the same
   ``core_rst_n``, with both ends starting empty. A register access that is pending on the ring side when the core
   reset arrives is answered with the status ``error``, and a request that arrives while the core domain is in reset is
-  answered with ``retry``. If the response to such a pending access leaves at the fourth rising edge of ``ring_clk``
-  after ``core_rst_n`` falls or earlier, it can still carry the core side's status, and any later one carries
-  ``error``. The ring side sees the core reset through a two-stage synchronizer, so a request that arrives up to three
-  ``ring_clk`` cycles after ``core_rst_n`` falls can be taken and then answered with ``error``, and ``retry`` can
-  still be answered up to three ``ring_clk`` cycles after ``core_rst_n`` rises.
+  answered with ``retry``. If the response to such a pending access is on ``ring_out_flit``, with ``ring_out_valid``
+  high, at the fourth rising edge of ``ring_clk`` after ``core_rst_n`` falls or earlier, it can still carry the core
+  side's status, and one seen at any later edge carries ``error``. The ring side sees the core reset through a
+  two-stage synchronizer, so a request that arrives up to three ``ring_clk`` cycles after ``core_rst_n`` falls can be
+  taken and then answered with ``error``, and ``retry`` can still be answered up to three ``ring_clk`` cycles after
+  ``core_rst_n`` rises.
 
 Reset of the ring domain alone
   From the first rising edge of ``ring_clk`` after ``ring_rst_n`` falls until the end of the ring reset, the ring node
