@@ -63,7 +63,7 @@
       "rtl"
     ],
     "plusargs": [
-      "+test=workload",
+      "+test=workload +min_slots_per_kcycle=7950",
       "+test=latency",
       "+test=random +seed=1",
       "+test=random +seed=2",

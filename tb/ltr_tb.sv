@@ -248,6 +248,8 @@ module ltr_tb;
   longint       window_tasks = 0;
   longint       window_updates = 0;
   bit           measure_latency = 0;
+  int           watch_engine = -1;
+  int           watch_ports [$];
   longint       max_latency = 0;
   longint       min_latency = 1000;
 
@@ -338,6 +340,8 @@ module ltr_tb;
           bench_fail($sformatf("engine %0d task unknown: %h", e, disp_task[e]));
         // a task discarded by the reset may still leave in the edge that sees the reset fall
         if (!(in_reset && !core_rst_n) && !(grace && model.was_discarded(disp_task[e]))) begin
+          if (e == watch_engine && model.outstanding.exists(longint'(disp_task[e][111:80])))
+            watch_ports.push_back(model.outstanding[longint'(disp_task[e][111:80])].port);
           message = model.task_delivered(e, disp_task[e], cycle, hit, latency);
           if (message != "")
             bench_fail(message);
@@ -945,10 +949,53 @@ module ltr_tb;
     // every engine hot in turn, four at a time in different slices
     for (int round = 0; round < 8; round++)
       hot_engines(round, resume_worst, fewest_checks, lowest_rate);
+
+    // all eight ports share one slice
+    shared_slice(6, 2);
+    shared_slice(1, 0);
     figure("hot_engine_tasks_per_kcycle", lowest_rate);
     figure("hot_engine_resume_cycles", resume_worst);
     figure("hot_engine_credit_checks", fewest_checks);
     checked = (model.outstanding_count() == 0 && fewest_checks > 100);
+  endtask
+
+  // Each port holds 24 tasks for one engine of the slice and none for another. The slice must take one task from
+  // each port in turn, in ascending port order wrapping from 7 to 0, and the engine's queue keeps that order until
+  // the first port runs out.
+  task automatic shared_slice(int slice, int home);
+    int per_port = 24;
+    int engine = 4 * slice + home;
+    int count [8];
+    int turns = 0;
+    engines_at_once();
+    for (int i = 0; i < 8; i++)
+      gap_percent[i] = 0;
+    watch_ports.delete();
+    watch_engine = engine;
+    for (int n = 0; n < per_port; n++)
+      for (int i = 0; i < 8; i++)
+        offer(i, region_for(slice, home));
+    drain();
+    watch_engine = -1;
+    for (int i = 0; i < 8; i++)
+      count[i] = 0;
+    if (watch_ports.size() != 8 * per_port)
+      bench_fail($sformatf("shared slice %0d: engine %0d got %0d of the %0d tasks", slice, engine,
+                           watch_ports.size(), 8 * per_port));
+    for (int n = 0; n < watch_ports.size(); n++) begin
+      count[watch_ports[n]]++;
+      if (count[watch_ports[n]] == per_port)
+        break;
+      if (n + 1 < watch_ports.size()) begin
+        if (watch_ports[n + 1] != (watch_ports[n] + 1) % 8) begin
+          bench_fail($sformatf("shared slice %0d: task %0d at engine %0d came from port %0d after port %0d; ports %p",
+                               slice, n + 1, engine, watch_ports[n + 1], watch_ports[n], watch_ports));
+          break;
+        end
+        turns++;
+      end
+    end
+    figure($sformatf("shared_slice%0d_turns", slice), turns);
   endtask
 
   // Ports 2k and 2k + 1 offer a task every cycle to engine k of the round, whose credits pause for two cycles in
