@@ -34,8 +34,8 @@ target is at risk or a fault could pass verification unseen. A covering run that
        cycle. The match is registered and the data moves a cycle later, so the idle latency is 10 cycles. The buffer
        depth and accept rule were changed again by case 1. On randomly hashed regions the rate is still short of the
        goal (about 6,000 slots against 7,950), a miss that case 1 lists.
-     - workload run against the rate goal, random_rate run against the rate goal (fails, listed), allocator cycle
-       model
+     - workload run against the rate goal, random_rate run against the rate goal (fails, listed), stall run (eight
+       ports sharing one slice must be served in turn), allocator cycle model
    * - R2
      - A task at the lookup result waits for a queue at its threshold. The next task's set is on the macro output for
        one cycle only and has no free register, so it is lost (the macro model drives it unknown with the enable low,

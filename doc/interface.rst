@@ -134,7 +134,9 @@ Eight ports, i = 0 to 7.
 A task is transferred on each rising edge of ``core_clk`` at which ``ing<i>_valid`` and ``ing<i>_ready`` are both
 high. ``ing<i>_ready`` can fall while ``ing<i>_valid`` is high, and the sender must then hold the task. Tasks from one
 port that go to one engine leave in the order in which they were accepted. Other tasks have no defined order between
-them.
+them, except that ports share a slice in turn. While several ports keep tasks waiting for one slice and hold none
+for another slice, the slice takes one task from each of them in turn, in ascending port order wrapping from port 7
+to port 0. Tasks that such ports send to one engine therefore leave in that order.
 
 Dispatch ports
 --------------

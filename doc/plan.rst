@@ -573,7 +573,7 @@ under 40 s in Verilator.
      - Purpose
      - Figure
    * - workload
-     - sustained rate and power activity
+     - sustained rate, held to the rate goal (``+min_slots_per_kcycle=7950``), and power activity
      - ``FIGURE tasks_per_kcycle``, ``FIGURE updates_per_kcycle``
    * - latency
      - unloaded latency of single tasks
@@ -586,8 +586,9 @@ under 40 s in Verilator.
        returning credits at once, judged against the rate goal (``make bench-random-rate``, outside the twelve runs)
      - ``FIGURE tasks_per_kcycle``, ``FIGURE updates_per_kcycle``
    * - stall
-     - queue thresholds at 1 and credits withheld with updates mixed in, and a hot engine with a credit pause
-     - ``FIGURE hot_engine_resume_cycles``
+     - queue thresholds at 1 and credits withheld with updates mixed in, a hot engine with a credit pause, and all
+       eight ports holding 24 tasks each for one engine, whose tasks must come from the ports in turn
+     - ``FIGURE hot_engine_resume_cycles``, ``FIGURE shared_slice<s>_turns``
    * - migration
      - back-to-back updates to one slice while its read-modify-writes are busy
      - ``FIGURE migration_port_stall_cycles``

@@ -657,3 +657,25 @@ build folder of each run is under ``build/`` and is not committed, so the commit
      -
      - default draw 29 of 30, control 20 of 20
      - `mutants <mutants-top-1.rst>`_
+   * - alloc-order-1
+     - 3f99684
+     - top
+     - the twelve runs on the design and on a copy with the allocator's round-robin mask fault
+     -
+     -
+     -
+     -
+     -
+     - design 12 of 12 passed; the copy fails stall and workload (2,137 slots per 1,000 cycles)
+     - `allocator turn order <mutants-top-1.rst>`_
+   * - mutants-top-3
+     - 3f99684
+     - top
+     - sign-off bench and mutants with the testbench that checks the allocator's turn order
+     -
+     -
+     -
+     -
+     -
+     - default draw 29 of 30, control 20 of 20
+     - `mutants <mutants-top-1.rst>`_

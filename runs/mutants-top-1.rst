@@ -82,3 +82,54 @@ Run mutants-top-2, ``signoff run signoff/ltr_top.toml --only bench,mutants -j 4`
         all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent, 1 set aside)
         control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
         note: survivor 23 (all): rtl/ltr_dir_update.v:145: u_slice_1.u_dir_update.modified_word0[44] stuck at 0
+
+Allocator turn order
+--------------------
+
+A one-line fault in ``ltr_alloc`` writes the round-robin mask as ``(8'd1 >> i) - 8'd1`` in place of
+``(8'd1 << i) - 8'd1``. The mask then keeps every index above 0 after any pick, so each slice serves the ports, and
+each port the slices, in the fixed order 1 to 7 and then 0. Neither draw of the sign-off command holds this fault.
+It passed all twelve runs of the testbench of 86af507, because no run had several ports waiting for one slice, and
+the workload run reported its rate without judging it.
+
+The testbench of 3f99684 adds two checks. The stall run ends with all eight ports holding 24 tasks each for one
+engine of slice 6, and then of slice 1. The engine's tasks must come from the ports in ascending order, wrapping from
+7 to 0, until the first port runs out, as the interface specification, section Ingress ports, states. The workload
+run takes ``+min_slots_per_kcycle=7950``.
+
+Run alloc-order-1 is ``make bench`` on commit 3f99684, and ``tb/run_bench.sh`` with the same twelve runs on a copy
+of its RTL with the fault (``sed -i '37s/<< i/>> i/' rtl/ltr_alloc.v`` in the copy, built with the bench's
+Verilator options):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Design
+     - Copy with the fault
+   * - workload
+     - pass, 7,855 tasks and 72 updates per 1,000 cycles (7,999 slots)
+     - fail, 1,993 tasks and 72 updates (2,137 slots)
+   * - stall
+     - pass, 184 turns at each of the two slices
+     - fail, port 1 served 24 times in a row at both slices
+   * - the other ten
+     - pass
+     - pass
+
+From the copy's logs::
+
+  BENCH FAIL 12439000: shared slice 6: task 1 at engine 26 came from port 1 after port 1; ports '{'h1, 'h1, ...
+  BENCH FAIL 4945000: 2137 directory slots per 1000 cycles, below 7950
+
+Run mutants-top-3, ``signoff run signoff/ltr_top.toml --only bench,mutants -j 4`` on commit 3f99684, gives the
+same draw's result as mutants-top-2::
+
+  PASS  bench        16 of 16 items passed, 49 s
+  PASS  mutants      2 of 2 items passed, 499 s
+        all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent, 1 set aside)
+        control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+Not run with this testbench: the four-state runs in the simulator (``make bench-sim``), the second draw
+(``--seed 2``) and a whole sign-off. No fault confined to the ports' accept order (urgent slices first, then round
+robin) was tried, and no run checks that order when a port gets grants from several slices at once.

@@ -47,7 +47,7 @@ against 1.1 and in [runs/clean-10.rst](runs/clean-10.rst). The runs are listed i
 | SLVT share of cells | at most 32% | slice 16.2%, top 8.4% | clean-11, `make check-targets` |
 | decap cells | none given | slice 1,222 cells, 169 um2, 2.5 pF; top 10,127 cells, 1,637 um2, 25 pF | clean-11, 685b1bc |
 | coverage at the top | at least 90% | lines 98.2%, branches 97.9% | clean-11, 685b1bc |
-| mutants caught | at least 85% | slice 96.7%, top 93.3% (28 of 30, first draw); top 96.7% with the testbench of 4af9b10 | clean-11, 685b1bc; mutants-top-2, 4af9b10 |
+| mutants caught | at least 85% | slice 96.7%, top 93.3% (28 of 30, first draw); top 96.7% with the testbenches of 4af9b10 and 3f99684 | clean-11, 685b1bc; mutants-top-2, 4af9b10; mutants-top-3, 3f99684 |
 | slice cells | estimate 27,000 | 16,489 synthesized, 21,758 placed | clean-11, 685b1bc |
 | top cells | estimate 16,000 | 44,509 synthesized, 64,148 placed | clean-11, 685b1bc |
 | placed cells, all levels | about 232,000 | 64,148 + 8 x 21,758 = 238,212 | clean-11, 685b1bc |
@@ -212,6 +212,14 @@ Closed after release 1.2 (clean-11, commit 685b1bc; testbench of 4af9b10):
   mask change, when the ring node is free again, the data of non-done responses, the edge at which `disp<e>_valid`
   is sampled low, and the update count behind the 48-cycle ordering bound
 
+Closed after clean-11 (testbench of 3f99684, no RTL or layout change):
+- the allocator's turn order is tested. The stall run gives eight ports 24 tasks each for one engine and requires
+  the ports to be served in ascending order, wrapping from 7 to 0 (interface specification, section Ingress ports),
+  and the workload run among the twelve is held to the rate goal of 7,950 slots per 1,000 cycles. A copy of
+  `ltr_alloc` whose round-robin mask keeps every index above 0 after a pick fails both runs (port 1 served 24 times
+  in a row, 2,137 slots per 1,000 cycles), and the design passes all twelve (run alloc-order-1). The default draw of
+  mutants at the top still catches 29 of 30 (run mutants-top-3)
+
 Open, each listed with its figure in [signoff/pending](signoff/pending):
 - the rate goal on randomly spread tasks: with every port saturated by tasks for uniformly random slices and
   engines, 5,873 and 5,892 tasks and 72 updates per 1,000 cycles (6,017 and 6,036 slots) over two seeds against
@@ -224,11 +232,14 @@ Open, each listed with its figure in [signoff/pending](signoff/pending):
 - a second draw of mutants (`--seed 2`) at the top catches 27 of 30; the three survivors change nothing that the
   interface specification lets a test see
 - no release run has been made of commit 685b1bc or later, so the ring node mend is signed off by the record run
-  clean-11 only, and the testbench of 4af9b10 has not run in a whole sign-off
+  clean-11 only, and the testbenches of 4af9b10 and later have not run in a whole sign-off
 - the locked limits' planned cell counts, 54,000 for the slice and 32,000 for the top, twice the statement of work's
   estimates of 27,000 and 16,000, kept unchanged because the limits are locked
 
 Weaknesses found and not mended:
+- no run checks the order in which a port takes grants from several slices at once (the accept side of the
+  allocator, urgent slices first), so a fault confined to it is seen only if it lowers a judged rate. This follows
+  from reading the runs, and no such fault was tried
 - the testbench drives `core_clk` at 1.112 ns, not 1.111 ns, because half the period rounds to 0.556 ns at its 1 ps
   resolution (the sign-off command's bench check accepts it); the core clock therefore drifts by about 8 ps a ring
   cycle against `ring_clk`, and the reset sweeps rely on that drift to cover the core clock's phase
