@@ -89,8 +89,6 @@ Allocator turn order
 A one-line fault in ``ltr_alloc`` writes the round-robin mask as ``(8'd1 >> i) - 8'd1`` in place of
 ``(8'd1 << i) - 8'd1``. The mask then keeps every index above 0 after any pick, so each slice serves the ports, and
 each port the slices, in the fixed order 1 to 7 and then 0. Neither draw of the sign-off command holds this fault.
-It passed all twelve runs of the testbench of 86af507, because no run had several ports waiting for one slice, and
-the workload run reported its rate without judging it.
 
 The testbench of 3f99684 adds two checks. The stall run ends with all eight ports holding 24 tasks each for one
 engine of slice 6, and then of slice 1. The engine's tasks must come from the ports in ascending order, wrapping from

@@ -154,7 +154,9 @@ release 1.2 stays the signed-off release, and the targets table gives clean-11's
 4af9b10 adds the reset cases and the random-traffic rate run, which clean-11 did not run; on it, the sign-off
 command's bench and mutants checks at the top passed (run mutants-top-2, 29 of 30 mutants), and CI (`.ci/run`, with
 an empty HOME) passed on commit 0eec08f, 13 passed and 0 failed in 1,162 s, and on commit 13f8600, which records
-clean-11, 13 passed and 0 failed in 973 s.
+clean-11, 13 passed and 0 failed in 973 s. The testbench of commit 3f99684 checks the allocator's turn order and
+holds the workload run to the rate goal. On it the sign-off command's bench and mutants checks at the top passed (run
+mutants-top-3, 29 of 30 mutants), and CI passed on commit a3d59e1, 13 passed and 0 failed in 727 s.
 
 The record run clean-9 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 4d603d3, 4 h 36 min)
 renewed runs/signoff.csv. Its slice gave SIGNOFF PASS with 28 checks; its top gave SIGNOFF FAIL with 28 checks passed,
